@@ -1,0 +1,50 @@
+# =============================================================================
+# Makefile: Vienne-ERE build, checks and sign-off
+# =============================================================================
+
+SHELL   := /bin/bash
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CONFIG  := signoff/vienne_ere.toml
+
+include flow/flow.mk
+
+.PHONY: all ci bench mutants early checks model signoff lint clean-signoff
+
+all: flow-place
+
+# -----------------------------------------------------------------------------
+# Function
+# -----------------------------------------------------------------------------
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module vienne_ere \
+	  rtl/ere_pkg.sv $(filter-out rtl/ere_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+	  sim/models/*.v
+
+model:
+	$(MAKE) -C model
+
+# -----------------------------------------------------------------------------
+# Placed design
+# -----------------------------------------------------------------------------
+early: flow-place
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+
+checks: flow-place
+	$(MAKE) flow-check flow-check-bad
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+ci: mutants flow-place early checks
+
+# -----------------------------------------------------------------------------
+# Whole sign-off
+# -----------------------------------------------------------------------------
+signoff:
+	signoff run $(CONFIG) --out build/signoff/vienne_ere

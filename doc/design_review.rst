@@ -1,0 +1,206 @@
+========================
+Vienne-ERE Design Review
+========================
+
+The plan was reviewed before design work, with only the requirements and
+the plan as input. Each finding below comes with a case that makes the plan
+fail, and the plan was changed to remove it. Findings R1 to R9 are serious
+and m1 to m7 minor. Cases C1 to C4 were found when the revised plan went
+through the same review. Bench runs are named by their plusargs, and flow
+runs by the check or run record that shows them.
+
+1. Findings on the first plan
+=============================
+
+The findings on the first plan are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Cells of sixteen one-chunk packets at full load post four records per
+       beat into staging that drains two per cycle. Credits that counted only
+       the 256 queue entries let staging overflow, or would have needed
+       about 150 staging entries.
+     - serious
+     - Staging of 32 entries, reserved in the credit rule for every credited
+       or in-flight beat. Full rate is promised only for at most one
+       completion per beat. The reserve was corrected again by C4.
+     - `test=credit_limits`
+   * - R2
+     - The initialization sweep needed free-line pointers while free-line
+       credits waited for the sweep, so it never finished. A register read
+       and a `cq_credit` pulse in the first cycle after reset were lost.
+     - serious
+     - Only fabric credits wait for the sweep. The register, free-line and
+       `cq_credit` ports work from the first cycle after reset, with that
+       cycle's transfer held until the internal reset ends. Enable and BIST
+       start are refused until the sweep is done.
+     - `test=reset`
+   * - R3
+     - After BIST the FIFOs held march data. Left at 32 entries they gave
+       line 0 to every context, and emptied without new credits they starved
+       the sweep.
+     - serious
+     - BIST runs only while disabled, idle and drained. The FIFOs are then
+       emptied, 32 credits per lane are returned as after reset and the
+       sweep runs again. The buffer manager initializes its pool with the
+       engine.
+     - `test=bist`
+   * - R4
+     - An enable written during BIST, or beats sent on credits granted
+       before it, reached macros owned by the collars. March data became
+       line pointers and false failures were logged.
+     - serious
+     - BIST clears `init_done` and holds fabric credits off, and enable is
+       refused until the sweep ends. Beats on older credits are discarded,
+       counted and their credits retired.
+     - `test=bist`
+   * - R5
+     - Four contexts hold open packets, and one beat then brings four
+       one-chunk first-and-last fragments on them. That needs eight records
+       against four reserved.
+     - serious
+     - A piece posts at most one record. A first-and-last fragment on an
+       open context posts the old packet as truncated and is itself dropped
+       and counted.
+     - `test=errors`
+   * - R6
+     - A packet reaching 16,384 bytes wrapped the 14-bit count to zero,
+       looked closed, and lost its last fragment and lines. A single sticky
+       error bit could not carry three error classes.
+     - serious
+     - The open flag and the CRC, length and sequence flags live in the flop
+       table beside the live-value table and are bypassed with the context
+       word. The count saturates at 16,383 and sets the length flag.
+     - `test=errors`, `test=same_context`
+   * - R7
+     - M6 is the only horizontal layer over the array. The beat, the far
+       copies' read data, the far lanes' S3 and S4 state and the lane
+       descriptors made about 1,840 crossing nets against about 1,580
+       tracks.
+     - serious
+     - Array columns are organized by read port, so reads stay in their
+       channel. Only the beat and the four S3 results (about 300 nets)
+       cross, and part of the beat may pass south of the array.
+     - placement run of the trial netlist (runs/)
+   * - R8
+     - The grid pitch was derived from the 35 mW of the macros alone.
+       About 25 mW of cells brings the static drop to about 5%.
+     - serious
+     - The grid is derived for 60 mW (about 3 W/mm2) and checked again at
+       the workload's activity. Extra metal goes on M7 to M9, none on M6
+       over the array.
+     - `signoff ir`
+   * - R9
+     - `rst_n` reached the D input of every flop, so all 6,700 flops were
+       port registers held to 45 ps of the mean clock, and the reset had
+       about 290 ps to reach them.
+     - serious
+     - `rst_n` is captured in one register beside its pin and distributed
+       with a full cycle through registered fanout.
+     - `signoff clocks port_skew`, reset paths in the placement run of the
+       trial netlist (runs/)
+   * - m1
+     - A clock-gated register sees a synchronous reset only while its gate
+       is open.
+     - minor
+     - Every clock-gate enable includes reset.
+     - four-state reset simulation, `test=reset`
+   * - m2
+     - A fabric that restarts its sequence after reset or BIST has the
+       first packet of every context flagged.
+     - minor
+     - A first fragment on a closed context sets the expected sequence
+       without a check.
+     - `test=reset`, `test=bist`
+   * - m3
+     - A length error marked the open packet of a context taken from a
+       header already known to be corrupt.
+     - minor
+     - The error is counted, no context is marked and the rest of the cell
+       is discarded.
+     - `test=errors`
+   * - m4
+     - An outline sized from the netlist before scan starts placement
+       about 2.5 points above 53%.
+     - minor
+     - The outline is sized with every flop counted as its scan cell.
+     - placement run of the trial netlist (runs/)
+   * - m5
+     - The completion port sends one record per cycle, so traffic of very
+       small packets cannot run at one beat per cycle.
+     - minor
+     - The throughput goal is stated for packets of 64 bytes or more.
+     - `test=workload`
+   * - m6
+     - The array's east column ended 11 um from the keep-out, and the FIFO
+       row left a 3.7 um strip above the array.
+     - minor
+     - The array moves west where needed and the FIFOs abut its halo, so no
+       row under 14 um is left beside a macro.
+     - placement run of the trial netlist (runs/)
+   * - m7
+     - `ere_write` was given a data alignment step although `lw_data`
+       carries one copy of the beat.
+     - minor
+     - The alignment was removed.
+     - none needed
+
+2. Cases on the revised plan
+============================
+
+The cases found on the revised plan are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - A discarded cell takes with it the last fragment of one packet and
+       the first fragment of the next on the same context. With 4-bit
+       sequence numbers restarting in every packet, the next surviving
+       fragment can carry the expected number, and two packets are joined
+       with no flag.
+     - serious
+     - Header bit 20 becomes sequence bit 4, and the fabric numbers the
+       fragments of each context continuously across packets, modulo 32.
+       A cell holds at most 16 fragments, so any loss shows as a sequence
+       error or a truncation.
+     - `test=review_cases`
+   * - C2
+     - A lane pops its fresh pointer before the update stage decides to
+       drop the piece. The dropped piece neither writes the line nor gives
+       the pointer back, so every drop loses one line for good.
+     - serious
+     - A dropped or unwritten piece consumes no line. Its pointer goes into
+       a two-entry return queue of its lane, which is used before the FIFO.
+     - `test=review_cases`, `test=errors`
+   * - C3
+     - After BIST the engine granted 32 free-line credits per lane while the
+       buffer manager still owed pushes on credits granted before BIST. The
+       late pushes overflow the FIFOs.
+     - serious
+     - Each lane counts its outstanding credits. Pushes during BIST are
+       discarded but answer their credits, and after BIST credits resume
+       up to 32 minus those outstanding. The buffer manager resets its
+       credits with the engine.
+     - `test=review_cases`, `test=bist`
+   * - C4
+     - The staging reserve of two entries per beat misses the first beat.
+       Staging can be empty when a beat of four records arrives, so nothing
+       drains in that cycle, and n such beats leave 2n + 2 entries.
+     - serious
+     - The credit rule requires staging + 2 (reserved + 1) + 2 <= 32.
+     - `test=review_cases`, `test=credit_limits`

@@ -1,0 +1,490 @@
+=====================
+Vienne-ERE Interface
+=====================
+
+Vienne-ERE takes fabric cells on its west edge and writes their payload to
+packet memory as line writes on its east edge. Free-line pointers and the
+register port enter on the north edge, completions leave on the east edge,
+and the clock, reset and test pins are on the south edge. Every port is
+registered inside the block, and every flow-controlled port uses credits. The
+design behind the ports is given in the Vienne-ERE specification.
+
+
+1. Conventions
+==============
+
+There is one clock, `clk`, and every port is sampled or driven at its rising
+edge. Cycle c ends at the edge that samples the inputs of cycle c. A valid,
+credit or acknowledge output is a one-cycle pulse per transfer, and pulses
+may follow in consecutive cycles. Field n of a port that carries one field per
+lane holds lane n, so lane l of `lw_addr` is `lw_addr[23l+22:23l]`.
+
+The block is constrained with every input driven by `BUFx2_ASAP7_75t_R` and
+every output loaded with 4 fF. An input budget is the delay after the clock
+edge at which the input arrives. An output budget is the part of the period
+taken outside the block. Both are against the mean clock arrival at the port
+registers. In the `shift` mode every port has 3 ns of the 10 ns period.
+
+
+2. Ports
+========
+
+The west edge carries the fabric input on M4 and M6. Its ports are listed
+below.
+
+==============  ===  =====  ======  ===========================================
+Port            Dir  Width  Budget  Meaning
+==============  ===  =====  ======  ===========================================
+`fab_valid`     in   1      400 ps  a beat is on `fab_data`
+`fab_sop`       in   1      400 ps  the beat is the first of its cell
+`fab_data`      in   512    400 ps  the beat, chunk k in bits 128k+127:128k
+`fab_credit`    out  1      450 ps  one credit for one beat
+==============  ===  =====  ======  ===========================================
+
+The north edge carries the free-line pointers and the register port on M5 and
+M7. Its ports are listed below.
+
+==============  ===  =====  ======  ===========================================
+Port            Dir  Width  Budget  Meaning
+==============  ===  =====  ======  ===========================================
+`fl_valid`      in   4      360 ps  a pointer pair for lane l is on `fl_data`
+`fl_data`       in   184    360 ps  lane l in bits 46l+45:46l, pointer A in the low 23
+`fl_credit`     out  4      450 ps  one free FIFO entry in lane l
+`reg_req`       in   1      500 ps  register request
+`reg_we`        in   1      500 ps  the request is a write
+`reg_addr`      in   12     500 ps  byte address, bits 1:0 ignored
+`reg_wdata`     in   32     500 ps  write data
+`reg_ack`       out  1      500 ps  the request is done
+`reg_rdata`     out  32     500 ps  read data, with `reg_ack` of a read
+==============  ===  =====  ======  ===========================================
+
+The east edge carries the line writes and completions on M4 and M6. Its ports
+are listed below.
+
+==============  ===  =====  ======  ===========================================
+Port            Dir  Width  Budget  Meaning
+==============  ===  =====  ======  ===========================================
+`lw_valid`      out  4      450 ps  lane l writes a line
+`lw_addr`       out  92     450 ps  line pointer, 23 bits per lane
+`lw_next`       out  92     450 ps  next pointer stored with the line, 23 bits per lane
+`lw_first`      out  24     450 ps  first byte written, 6 bits per lane
+`lw_last`       out  24     450 ps  last byte written, 6 bits per lane
+`lw_data`       out  512    450 ps  the beat, one copy for all lanes
+`cq_valid`      out  1      450 ps  a completion record is on `cq_data`
+`cq_data`       out  64     450 ps  completion record
+`cq_credit`     in   1      400 ps  one credit for one record
+==============  ===  =====  ======  ===========================================
+
+The south edge carries the clock, reset and test pins on M5 and M7. Its ports
+are listed below.
+
+==============  ===  =====  ======  ===========================================
+Port            Dir  Width  Budget  Meaning
+==============  ===  =====  ======  ===========================================
+`clk`           in   1      clock   core clock, 0.909 ns (10 ns in `shift`)
+`rst_n`         in   1      500 ps  reset, active low, synchronous to `clk`
+`scan_en`       in   1      500 ps  scan shift enable
+`test_mode`     in   1      500 ps  test mode, holds every macro's enables low
+`scan_in`       in   16     500 ps  chain inputs
+`scan_out`      out  16     500 ps  chain outputs
+==============  ===  =====  ======  ===========================================
+
+The edges hold 515 pins on the west, 271 on the north, 814 on the east and 36
+on the south.
+
+
+3. Fabric input
+===============
+
+A `fab_credit` pulse grants one beat. The fabric sends a beat only while it
+holds a credit, from the cycle in which the credit pulse is high. A beat is
+one cycle of `fab_valid` with its `fab_data` and `fab_sop`. Beats need not be
+consecutive. A cell is four beats in order, and `fab_sop` is high on the first
+beat of each cell. The fragment format is given in the Vienne-ERE
+specification, section 2.
+
+Credits outstanding never exceed `CREDIT_LIMIT` (8 after reset, section 10).
+The engine grants credits only while it is enabled and initialized and BIST is
+not running, and only as far as pointers, staging and queue space allow. A
+limit of 8 sustains one beat per cycle with a fabric that sends each beat
+within 4 cycles of its credit. The fabric resets its credit count with the
+engine.
+
+A beat sent in cycle c gives its line writes in cycle c + 6. They are
+registered at the fifth edge after the edge that captures the beat.
+
+
+4. Free-line pointers
+=====================
+
+Each lane has its own credits and pushes. An `fl_credit[l]` pulse grants one
+push, which may be sent from the cycle in which the pulse is high. A push is
+one cycle of `fl_valid[l]` with a pointer pair in lane l of `fl_data`. The
+engine uses pointer A (bits 46l+22:46l) before pointer B (bits
+46l+45:46l+23). Each lane grants 32 credits after reset, at most one per
+cycle, and one more for every FIFO entry that it frees. Pushes in one cycle on
+several lanes are independent.
+
+The pool of free lines is initialized with the engine. Every pointer that the
+engine holds when a reset or a BIST start happens is given up and returns to
+the buffer manager's pool. These are the pointers in the FIFOs and return
+queues, the next line of every context and the lines of packets whose records
+have not been sent. Every pointer pushed while BIST runs
+(`STATUS.bist_running` = 1) is discarded and returns to the pool as well. A
+push after BIST ends on a credit granted before it is kept. After BIST each
+lane grants credits up to 32 minus the credits still unanswered.
+
+
+5. Line writes
+==============
+
+A line write of lane l writes bytes `lw_first[l]` to `lw_last[l]` (inclusive,
+byte positions 0 to 63) of `lw_data` into line `lw_addr[l]` at the same byte
+positions, and stores `lw_next[l]` as the line's next pointer. The other
+bytes of the line are not written. Line writes have no flow control. All line
+writes of one beat appear in one cycle, in piece order from lane 0, and
+`lw_data` carries that beat. The lines written in one cycle are distinct.
+
+Each context owns one list of lines in arrival order. A packet starts at the
+`head` of its completion record and holds `count` payload bytes, spread over
+the lines that follow it in the list. A line is written once between the push
+of its pointer and its release by the packet memory's consumer. A dropped
+fragment writes no line.
+
+
+6. Completions
+==============
+
+A `cq_credit` pulse grants one record. The engine holds up to 511 unanswered
+credits, and the consumer must not grant more. The engine sends one record per
+credit as one cycle of `cq_valid` with `cq_data`, at most one per cycle, in
+posting order. Records of one beat are posted in lane order. A record is sent
+after the last line write of its packet. The record layout is given in the
+Vienne-ERE specification, section 5.4. The consumer resets its credit count
+with the engine.
+
+
+7. Register port
+================
+
+A request is one cycle of `reg_req` with `reg_we`, `reg_addr` and, for a
+write, `reg_wdata`. A request in cycle c is answered by a `reg_ack` pulse in
+cycle c + 3, with `reg_rdata` for a read. `reg_rdata` has no meaning with the
+acknowledge of a write. Requests may be sent in every cycle, and they are
+performed and answered in order. Addresses are byte addresses, and bits 1:0
+are ignored. An unmapped address reads 0, ignores a write and is acknowledged
+like any other.
+
+A request in cycle c is performed at the end of cycle c + 1. A read returns
+the register as it was before that edge, so a read sees every request before
+it and no update of its own edge.
+
+
+8. Test ports
+=============
+
+In functional use `scan_en` and `test_mode` are 0. For scan shift both are 1,
+and each chain k moves one bit per cycle from `scan_in[k]` to `scan_out[k]` at
+up to 100 MHz. Capture runs with `scan_en` = 0 and `test_mode` = 1. Every
+clock gate is open while `scan_en` is 1, and `test_mode` holds every macro's
+read and write enables low, so memory contents are unchanged by scan. The
+length, order and polarity of each chain are recorded when the chains are
+stitched. In the RTL the chains do not exist, so `scan_out` is 0 and
+`scan_in` is unread.
+
+
+9. Reset
+========
+
+`rst_n` resets the whole block, which has one clock domain. It may be low
+for a single cycle. Cycle r is the first cycle in which `rst_n` is low, cycle 1
+is the first cycle in which it is high again, and the internal reset ends at
+the end of cycle 3. The behaviour of each port around reset is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Port
+     - Behaviour
+   * - all outputs
+     - The outputs are registered, so a line write, record or pulse can
+       still appear in cycles r and r + 1. From cycle r + 2 until the
+       internal reset ends, `fab_credit`, `fl_credit`, `reg_ack`, `cq_valid`
+       and `lw_valid` are low.
+   * - `fab_valid`
+     - Ignored while `rst_n` is low. The first fabric credit comes after the
+       initialization sweep, so no beat is sent before it.
+   * - `fl_valid`
+     - Ignored while `rst_n` is low. Credits start when the internal reset
+       ends, 32 per lane over 32 cycles. A push before its credit is
+       discarded.
+   * - `reg_req`
+     - Ignored while `rst_n` is low. A request in cycle 1 is held and
+       performed as if it were sent in cycle 3, so its `reg_ack` comes in
+       cycle 6. No request may be sent in cycles 2 and 3. From cycle 4 the
+       rules of section 7 apply. A request still in flight in cycle r may go
+       unanswered.
+   * - `cq_credit`
+     - Ignored while `rst_n` is low. Every pulse from cycle 1 on is counted.
+
+After reset `STATUS.init_done` rises when the initialization sweep is done,
+16 cycles after every lane holds a fresh pointer. Writes that enable the
+engine or start BIST are refused until then.
+
+
+10. Register map
+================
+
+10.1 Map
+--------
+
+The registers are listed below. Every register is 32 bits, and bits that are
+not named read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 9 12 53
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - `ID`
+     - RO
+     - 0x45524501
+     - identification
+   * - 0x004
+     - `CONTROL`
+     - RW
+     - 0
+     - [0] enable. A write of 1 is refused while `init_done` = 0, and the
+       bit then reads 0.
+   * - 0x008
+     - `STATUS`
+     - RO
+     - 0x2
+     - [0] init_done, [1] idle, [2] bist_running, [3] sweep_running
+   * - 0x00C
+     - `CREDIT_LIMIT`
+     - RW
+     - 0x8
+     - [3:0] fabric credits outstanding at most, 0 grants none
+   * - 0x010
+     - `FREE_LEVEL`
+     - RO
+     - 0
+     - FIFO entries of lane 0 in [5:0], lane 1 in [13:8], lane 2 in [21:16],
+       lane 3 in [29:24]
+   * - 0x014
+     - `QUEUE_LEVEL`
+     - RO
+     - 0
+     - [8:0] queue entries, [21:16] staging entries
+   * - 0x018
+     - `CREDITS`
+     - RO
+     - 0
+     - [4:0] fabric credits outstanding, [24:16] completion credits held
+   * - 0x040
+     - `BEATS`
+     - RW
+     - 0
+     - counter
+   * - 0x044
+     - `PIECES`
+     - RW
+     - 0
+     - counter
+   * - 0x048
+     - `PACKETS`
+     - RW
+     - 0
+     - counter
+   * - 0x04C
+     - `DROPS`
+     - RW
+     - 0
+     - counter
+   * - 0x050
+     - `CRC_ERRORS`
+     - RW
+     - 0
+     - counter
+   * - 0x054
+     - `LENGTH_ERRORS`
+     - RW
+     - 0
+     - counter
+   * - 0x058
+     - `SEQUENCE_ERRORS`
+     - RW
+     - 0
+     - counter
+   * - 0x05C
+     - `TRUNCATIONS`
+     - RW
+     - 0
+     - counter
+   * - 0x060
+     - `DISCARDS`
+     - RW
+     - 0
+     - counter
+   * - 0x064
+     - `FRAMING_ERRORS`
+     - RW
+     - 0
+     - counter
+   * - 0x080
+     - `BIST_CONTROL`
+     - WO
+     - none
+     - [0] start, write 1 to start a run. Reads 0.
+   * - 0x084
+     - `BIST_STATUS`
+     - RO
+     - 0
+     - [0] done, [1] fail, [2] running, [3] refused (the last start was
+       refused)
+   * - 0x088
+     - `BIST_FAIL`
+     - RO
+     - 0
+     - [21:0] one bit per macro, bit 4w+r for context bank [w][r], bit 16+l
+       for the FIFO of lane l, bits 20 and 21 for the even and odd
+       completion macros
+   * - 0x08C
+     - `BIST_CYCLES`
+     - RO
+     - 0
+     - [31:0] cycles from the start to the end of the last run
+
+`STATUS.idle` is 1 when no beat is in the pipeline and the staging buffer and
+queue are empty. Fabric credits may still be outstanding. `STATUS` reads 0x2
+after reset until the sweep starts, and 0x3 with the engine initialized and
+idle. `STATUS.bist_running` and `BIST_STATUS.running` are the same bit.
+
+10.2 Counters
+-------------
+
+The counters are 32 bits wide, wrap modulo 2^32 and can be written. Their
+events are listed below.
+
+==================  ===========================================================
+Counter             Counts
+==================  ===========================================================
+`BEATS`             beats accepted
+`PIECES`            pieces of accepted beats, with or without payload, dropped
+                    ones included (idle padding and discarded cell remainders
+                    are not pieces)
+`PACKETS`           records posted, truncated ones included
+`DROPS`             fragments dropped, once each
+`CRC_ERRORS`        fragments of open packets with a bad CRC
+`LENGTH_ERRORS`     headers with a length error, plus byte-count saturations
+                    (once per packet)
+`SEQUENCE_ERRORS`   fragments out of sequence
+`TRUNCATIONS`       records posted with `truncated` set
+`DISCARDS`          beats discarded (no credit, during BIST or the sweep after
+                    it)
+`FRAMING_ERRORS`    beats whose `fab_sop` disagreed with the cell position
+==================  ===========================================================
+
+A counter can take several events in one cycle (up to 5 for
+`LENGTH_ERRORS`). Every event of a beat is counted by the edge that registers
+its line writes, so the counters are exact whenever `STATUS.idle` is 1.
+
+10.3 BIST control
+-----------------
+
+A BIST run is started and read as follows:
+
+#. Write 0 to `CONTROL`, and wait until `STATUS.idle` is 1, which needs the
+   completion consumer to drain the queue.
+#. Write 1 to `BIST_CONTROL`. The start is refused unless enable is 0,
+   `init_done` is 1 and idle is 1, as they are before the edge of the
+   access.
+#. Read `BIST_STATUS` until done is 1, then read `BIST_FAIL` and
+   `BIST_CYCLES`.
+#. Wait until `STATUS.init_done` is 1, then write 1 to `CONTROL`.
+
+An accepted start sets running, clears done, fail, refused and `BIST_FAIL`,
+clears `init_done` and flushes the cell state of the parser. When all three
+controllers are done, running falls, done rises, fail is the OR of
+`BIST_FAIL`, `BIST_CYCLES` holds the run's length, the FIFOs are emptied,
+free-line credits resume and the sweep runs. A refused start sets refused and
+changes nothing else.
+
+
+11. Requests that meet
+======================
+
+The outcome is listed below for every case in which requests can meet on one
+address or resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - counter written in a cycle in which it counts
+     - The counter takes the written value plus that cycle's events. No
+       event is lost.
+   * - read of a register in the cycle it changes
+     - The read returns the value before the change.
+   * - back-to-back register requests
+     - Performed in order, each acknowledged 3 cycles after its request. A
+       read right after a write to the same address returns the written
+       value.
+   * - register request in the first cycle after reset
+     - Held and performed as if sent in cycle 3, acknowledged in cycle 6
+       (section 9). Requests in cycles 2 and 3 are not allowed.
+   * - enable written while the sweep or BIST runs
+     - Refused, enable reads 0. The write must be repeated after
+       `init_done` rises.
+   * - enable written in the cycle `init_done` rises
+     - Judged on `init_done` before the edge of the access, so the write is
+       refused and enable reads 0.
+   * - enable cleared with fabric credits outstanding
+     - No credit is granted. Beats on the outstanding credits are accepted
+       and processed normally.
+   * - `CREDIT_LIMIT` written below the credits outstanding
+     - The outstanding credits stay valid, and no credit is granted until
+       fewer than the limit are outstanding.
+   * - BIST start while enabled, not idle, during the sweep or during BIST
+     - Refused, `BIST_STATUS.refused` = 1, nothing else changes.
+   * - BIST start with fabric credits outstanding
+     - Accepted. Beats on those credits are discarded, counted in
+       `DISCARDS`, and their credits retire.
+   * - beat without a credit
+     - Discarded and counted in `DISCARDS`. The credit count is unchanged.
+   * - beat during BIST or during the sweep after it
+     - Discarded and counted in `DISCARDS`. If a credit is outstanding, the
+       beat retires it.
+   * - beat in the cycle of its own credit pulse
+     - Accepted.
+   * - pieces of one context in one beat
+     - Processed in lane order as if one per beat. Each piece sees the
+       updates of the pieces before it, their line writes chain from one to
+       the next, and their records are posted in lane order.
+   * - `fl_valid` without a credit
+     - Discarded. Credits and counts are unchanged.
+   * - `fl_valid` during BIST
+     - Discarded, and its credit is answered.
+   * - `fl_valid` in the cycle of its own credit pulse
+     - Kept.
+   * - `cq_credit` during reset
+     - Ignored while `rst_n` is low, counted from cycle 1.
+   * - `cq_credit` with no record waiting
+     - Held until a record is posted.
+   * - write to a read-only or unmapped address, read of `BIST_CONTROL`
+     - A write to a read-only or unmapped address is ignored. A read of an
+       unmapped address or of `BIST_CONTROL` returns 0. Both are
+       acknowledged.
+   * - reset in mid-traffic
+     - Open packets, staged and queued records and FIFO contents are lost.
+       The fabric, buffer manager and consumer reset their credit counts, and
+       the buffer manager initializes its pool.

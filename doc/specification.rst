@@ -1,0 +1,837 @@
+=========================
+Vienne-ERE Specification
+=========================
+
+Vienne-ERE is the egress packet reassembly engine of a line-card fabric
+interface chip. The chip carries eight instances, one per 400G egress port.
+An instance takes packed fabric cells on its west edge, checks every fragment,
+keeps the reassembly state of 64 streams and writes each piece of payload to
+packet memory as a line write on its east edge. Completed packets are posted,
+with their errors flagged, to a completion queue that is read out on the east
+edge. The ports, transfer rules and registers are specified in the Vienne-ERE
+interface document.
+
+The block is one flat level (`vienne_ere`) in ASAP7 at 1.1 GHz, with about
+48,000 standard cells and 22 SRAM macros. It has one clock domain and no
+hardened partitions.
+
+
+1. Design
+=========
+
+1.1 Main parameters
+-------------------
+
+The main parameters are listed below.
+
+==========================================  ===================================
+Parameter                                   Value
+==========================================  ===================================
+Extraction lanes (`LANES`)                  4
+Contexts (source-and-class streams)         64
+Beat                                        512 bits, four 16-byte chunks
+Cell                                        four beats, 16 chunks
+Fragment payload                            1 to 248 bytes
+Fragment sequence                           5 bits, continuous per context
+Line                                        64 bytes, 23-bit pointer
+Packet byte count                           14 bits, saturates at 16,383
+Clock                                       `clk`, 0.909 ns
+Throughput                                  one beat per cycle (563 Gb/s)
+Capture to line write                       5 cycles (7 at most)
+Completion staging and queue                32 and 256 records
+Standard cells                              about 48,000 (estimate)
+SRAM macros                                 22
+==========================================  ===================================
+
+`LANES` stays at 4. A beat can start a piece at every chunk and the latency is
+fixed, so three lanes would need a stall that the function does not allow.
+
+1.2 Units
+---------
+
+Each unit is one module in its own file. The units and their instance names,
+which the floorplan scripts query, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Module
+     - Instance
+     - Function
+   * - `vienne_ere`
+     - (top)
+     - port registers, reset tree, unit wiring
+   * - `ere_parser`
+     - `u_parser`
+     - fragment boundaries, lane descriptors, cell position
+   * - `ere_crc`
+     - `u_crc`
+     - per-chunk CRC terms, fragment combine, residue across beats
+   * - `ere_context`
+     - `u_context`
+     - context banks, live-value table, bypass, state update, sweep
+   * - `ere_freeline`
+     - `u_freeline`
+     - free-line FIFOs, prefetch, return queues, `fl_credit`
+   * - `ere_write`
+     - `u_write`
+     - line-write requests and completion records
+   * - `ere_completion`
+     - `u_completion`
+     - completion staging, queue macros, `cq_*` port
+   * - `ere_credit`
+     - `u_credit`
+     - fabric credit accounting, beat acceptance
+   * - `ere_registers`
+     - `u_registers`
+     - register port, register map, counters, BIST select
+   * - `ere_bist`
+     - `u_bist_context`, `u_bist_freeline`, `u_bist_completion`
+     - March C- controller, one per memory group
+   * - `ere_sram_context`, `ere_sram_freeline`, `ere_sram_completion`
+     - `u_bank`, `u_fifo`, `u_queue`
+     - macro wrapper with its BIST collar
+   * - `ere_clock_gate`
+     - `u_gate_*`
+     - integrated clock gate wrapper
+
+
+2. Fragment format
+==================
+
+Chunk k of a beat is `fab_data[128k+127:128k]`, and byte b is
+`fab_data[8b+7:8b]`. A fragment starts on a chunk boundary and never crosses a
+cell boundary. Its header is the little-endian 32-bit word in bytes 0 to 3 of
+its first chunk. The header fields are listed below.
+
+=======  ======================================================================
+Bits     Field
+=======  ======================================================================
+5:0      context
+6        first fragment of a packet
+7        last fragment of a packet
+11:8     sequence bits 3:0
+19:12    payload length in bytes, 1 to 248
+20       sequence bit 4
+30:21    reserved, ignored by the engine
+31       idle, set when this chunk and the rest of the cell are padding
+=======  ======================================================================
+
+The payload occupies fragment bytes 4 to 3 + length. A fragment of length L
+occupies n = ceil((L + 8) / 16) chunks. Its CRC-32 (IEEE 802.3, reflected
+polynomial 0xEDB88320, initial value all ones, result complemented) is in the
+last 4 bytes of its last chunk, little-endian. The CRC covers the header,
+payload and pad bytes. The engine runs the CRC register over all 16n bytes and
+accepts the fragment when the register ends at 0xDEBB20E3.
+
+The sequence is the 5-bit value {bit 20, bits 11:8}. The fabric numbers the
+fragments of each context continuously across packets, modulo 32. A cell holds
+at most 16 fragments, so the loss of a cell or of the rest of a cell never
+wraps the count, and the next fragment of the context shows the gap (section 7).
+
+A cell is four beats. The parser keeps its own beat index (0 to 3), which is
+advanced by every accepted beat and cleared by reset and by a BIST start.
+`fab_sop` is only checked. A beat whose `fab_sop` differs from (index = 0) is a
+framing error, and the beat is still processed at the parser's index.
+
+A piece is the part of one fragment that lies in one beat. A piece that starts
+at chunk k goes to lane k, and lane 0 also takes the continuation of a
+fragment that started in an earlier beat. The lanes of one beat are therefore
+in piece order. For each piece the parser gives the following:
+
+* `has_payload`, set when the piece covers at least one payload byte.
+* `byte_first` and `byte_last`, the first and last payload byte of the piece
+  as positions 0 to 63 in the beat, and `byte_count` = `byte_last` -
+  `byte_first` + 1 (0 without payload).
+* `stop`, set when the fragment's last chunk is in this beat.
+
+The lane descriptor type `lane_t` is defined in the package
+`ere_pkg`.
+
+
+3. Pipeline
+===========
+
+Edge k is the k-th rising edge of `clk` after the edge that captures the beat
+(edge 0), and register stage Sk is written at edge k. The stages are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Stage
+     - Logic in the cycle before the edge
+     - Registered at the edge
+   * - S0
+     - none (fabric)
+     - `fab_valid`, `fab_sop`, `fab_data` port registers
+   * - S1
+     - header decode at every chunk, boundary chain from the carried
+       fragment state, lane descriptors, per-chunk CRC terms
+     - four lane descriptors, chunk CRC terms, beat copy
+   * - S2
+     - lane descriptors drive the read addresses of their four context
+       copies, live-value table read, bypass selects against the two beats
+       ahead, fresh pointer per lane, prefix sums of same-context pieces,
+       CRC combine with the carried residue
+     - macros sample the read address, fresh pointers are popped, `crc_ok`
+       per lane
+   * - S3
+     - context update from the live copy, the S3 or S4 register or the
+       same-beat chain, new state and flags, drop decision, line request
+       and record
+     - new state, line requests, records, returned pointers
+   * - S4
+     - none
+     - macro writes of the lane's row, live-value table write, S4 copy of
+       the state, line requests and records in `ere_write`, returned
+       pointers into the return queue
+   * - S5
+     - none
+     - `lw_*` output registers, records into completion staging
+
+The line writes of a beat are therefore registered at edge 5, five cycles
+after its capture, against an allowed seven. Read data is valid 218 ps after
+edge 2 (typical view).
+
+The context state is a one-cycle loop. A read at edge 2 misses the writes of
+the two beats ahead of it. The beat one ahead writes at the next edge, and the
+beat two ahead writes at the same edge as the read, which gives undefined data
+(section 5.2). The S3 select therefore takes, with the latest one winning, the
+macro copy named by the live-value table, the S4 register (two beats ahead),
+the S3 register (one beat ahead) and the earlier same-context pieces of the
+same beat. The selects are computed in the S2 cycle from context numbers, so
+the S3 cycle holds only data multiplexers, one 14-bit add and compares. When
+several lanes of a beat update one context, only the last of them writes the
+macros and the table.
+
+
+4. Reassembly
+=============
+
+Every piece that has payload, is not dropped and is written takes the lane's
+fresh pointer. It writes one line at the context's next pointer, with the
+fresh pointer as the line's next pointer, and the fresh pointer becomes the
+context's next pointer. The lines of a context thus form one list in arrival
+order. A piece without payload (only CRC or pad) takes no pointer and writes
+no line. The state changes for normal traffic are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Piece
+     - Action
+   * - first piece of a first fragment, context closed
+     - open the packet, head = the context's next pointer (the line this
+       piece writes), count = the piece's payload, expected sequence =
+       sequence + 1, flags cleared, no sequence check
+   * - first piece of a non-first fragment, packet open
+     - compare the sequence with the expected one (section 7), expected =
+       sequence + 1, add the payload to the count
+   * - later piece of a fragment that was not dropped
+     - add the payload to the count
+   * - stop piece of a fragment that was not dropped
+     - apply the fragment's CRC verdict to the packet
+   * - stop piece of a last fragment
+     - post the record (context, head, count, flags), close the context
+
+A piece posts at most one record. Records of one beat are posted in lane
+order, and records of later beats follow.
+
+
+5. Memories
+===========
+
+5.1 Macros
+----------
+
+The 22 macros are the platform's `fakeregfile` views, each behind a wrapper
+that holds its BIST collar. All macro pins are on the west edge on M4, read
+data follows the clock by 218 ps, and setup and hold are 50 ps (typical view,
+so every figure that rests on it is an estimate). The macros are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 8 16 44
+
+   * - Group
+     - Macro
+     - Count
+     - Size (um)
+     - Instances
+   * - Context
+     - `fakeregfile_64x64`
+     - 16
+     - 8.36 x 28.0
+     - `u_context/g_write[w].g_read[r].u_bank/u_macro`
+   * - Free line
+     - `fakeregfile_32x46`
+     - 4
+     - 6.08 x 16.8
+     - `u_freeline/g_lane[l].u_fifo/u_macro`
+   * - Completion
+     - `fakeregfile_128x64`
+     - 2
+     - 8.36 x 33.6
+     - `u_completion/g_bank[b].u_queue/u_macro`
+
+5.2 Context banks
+-----------------
+
+Bank [w][r] is written by lane w and read by lane r. Lane w writes its row
+(banks [w][0..3]) at edge 4, and lane r reads its column (banks [0..3][r]) at
+edge 2. The bank to use for a context is the one written by the lane named in
+the live-value table. The context word, 64 bits, is laid out as below.
+
+=======  ==============  ======================================================
+Bits     Field           Meaning
+=======  ==============  ======================================================
+63:41    `head`          first line of the open packet
+40:18    `next`          line that the context writes next
+17:4     `count`         payload bytes written for the open packet
+3:0      `sequence_low`  expected sequence, bits 3:0
+=======  ==============  ======================================================
+
+The live-value table holds 7 flops per context, selected and bypassed
+together with the word. Its layout is shown below.
+
+=======  ================  ====================================================
+Bits     Field             Meaning
+=======  ================  ====================================================
+6:5      `live_lane`       lane whose row holds the live word
+4        `open`            a packet is open
+3        `crc_error`       open packet has a bad CRC
+2        `length_error`    open packet's count saturated
+1        `sequence_error`  open packet had a sequence error
+0        `sequence_high`   expected sequence, bit 4
+=======  ================  ====================================================
+
+A read and a write of one address on the same edge return undefined data
+(X in the behavioural model). This happens whenever a beat reads a context
+that the beat two ahead writes, and the bypass of section 3 never uses the
+macro data in that case.
+
+5.3 Free-line FIFOs
+-------------------
+
+Each lane has one 32 x 46 FIFO, whose entry is a pointer pair (pointer A in
+bits 22:0, used first, and pointer B in bits 45:23). Prefetch registers ahead
+of the macro's read latency present one fresh pointer per lane in every cycle.
+
+A piece that is dropped or not written consumes no line. Its fresh pointer,
+taken at edge 2 before the drop is decided, is registered with the S3 state at
+edge 3 and enters a two-entry return queue of its lane at edge 4. The return
+queue is used before the FIFO. A pointer of a lane is outside the queue for
+two cycles (edge 2 to edge 4), so at most two pointers are on their way back.
+The queue stays within two entries because a returning pointer is offered to
+the pop of its arrival edge when the queue is empty. Without that bypass a
+lane that drops a piece in every beat leaves three pointers in the queue once
+its beats stop.
+
+The pointer count of a lane, used by the credit rule, is the pointers in the
+FIFO (two per entry), in the prefetch registers and in the return queue.
+
+5.4 Completion staging and queue
+--------------------------------
+
+A beat can complete four packets, and the queue macros take two records per
+cycle. Records therefore enter a flop staging buffer of 32 entries at edge 5,
+up to four per cycle in lane order, and drain two per cycle into the queue in
+record order. Even records go to macro 0 and odd records to macro 1, which
+hold 128 records each (256 in all). The record, sent unchanged on `cq_data`,
+is laid out as below.
+
+=======  ==================  ==================================================
+Bits     Field               Meaning
+=======  ==================  ==================================================
+63:47    reserved            zero
+46       `truncated`         a first fragment arrived before the last one
+45       `sequence_error`    a fragment arrived out of sequence
+44       `length_error`      the byte count saturated
+43       `crc_error`         a fragment had a bad CRC
+42:29    `count`             payload bytes written
+28:6     `head`              first line of the packet
+5:0      `context_id`        context
+=======  ==================  ==================================================
+
+
+6. Flow control
+===============
+
+Every flow-controlled port uses credits, so no ready signal crosses the
+block. Line writes have no flow control. The port-level rules are given in
+the Vienne-ERE interface document, sections 3 to 6. This section gives the
+internal accounting behind them.
+
+6.1 Fabric credits
+------------------
+
+`ere_credit` grants a fabric credit only when all of the following hold.
+
+* The engine is enabled, the initialization sweep is done and BIST is not
+  running.
+* Credits outstanding are fewer than the limit in `CREDIT_LIMIT`.
+* Every lane's pointer count is at least reserved + 1.
+* staging + 2 (reserved + 1) + 2 <= 32.
+* queue + staging + 4 (reserved + 1) <= 256.
+
+Here reserved is the number of credits outstanding plus the accepted beats
+that are not yet reflected in the pointer, staging and queue counts. The new
+credit itself is the "+ 1". A beat takes at most one pointer per lane and
+posts at most four records, which gives the pointer and queue terms.
+
+The staging term follows from the drain rate. Consider n beats of four
+records each entering staging on consecutive edges. Staging can be empty when
+the first of them arrives, so that edge adds four and drains none. Every
+later edge adds four and drains two. The occupancy after the n-th beat is
+therefore 4 + 2 (n - 1) = 2n + 2. From a level s the occupancy stays at or
+below s + 2n + 2, and with n = reserved + 1 this gives the rule above. The
+plan's first rule, staging + 2 (reserved + 1) <= 32, was two entries short
+(Vienne-ERE design review, case C4).
+
+The rule leaves full rate intact for normal traffic. With the reset limit of
+8, a credit is granted only while at most 7 are outstanding, and at most 5
+accepted beats are between capture and their records' entry into staging, so
+reserved + 1 <= 13. The staging term then holds while staging <= 32 - 26 - 2
+= 4. Packets of 64 bytes or more occupy at least five chunks, so such
+traffic completes at most one packet per beat. It keeps staging at one entry
+at most, and the completion port's one record per cycle keeps up with it. Only
+bursts of several beats with three or four records each are slowed.
+
+The pointer term needs at most 7 + 2 + 1 = 10 pointers per lane at full rate,
+because a beat takes its pointers two edges after its capture.
+
+6.2 Free-line credits
+---------------------
+
+Each lane keeps `outstanding`, the credits granted and not yet answered by a
+push. The lane grants a credit, at most one per cycle, whenever its FIFO
+occupancy (in entries) plus `outstanding` is below 32. Reset sets both to 0,
+so each lane grants 32 credits in the 32 cycles after the internal reset ends.
+Every push decrements `outstanding`. A push with `outstanding` = 0 violates
+the protocol and is discarded.
+
+While BIST runs, the FIFOs belong to the march controller. Pushes are
+discarded and still decrement `outstanding`, and no credit is granted. When
+BIST ends the FIFOs, prefetch registers and return queues are emptied, and
+credits resume up to 32 - `outstanding`. Credits granted before BIST are never
+granted twice, so late pushes on them cannot overflow a FIFO (Vienne-ERE
+design review, case C3).
+The buffer manager resets its credit count with the engine and initializes
+its pool again around BIST.
+
+6.3 Completion credits
+----------------------
+
+The engine counts consumer credits (one per `cq_credit` pulse) in a 9-bit
+counter that is reset by the early reset (section 8). It sends one record per
+credit, at most one per cycle and in record order. A record is sent only after
+the line writes of its packet's last piece.
+
+
+7. Error policy
+===============
+
+Errors never stall the pipeline, and a piece posts at most one record. The
+cases are listed below with their action, the flag set on the packet and the
+counter (named as in the register map) that counts them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 12 12
+
+   * - Case
+     - Action
+     - Flag
+     - Counter
+   * - length 0, or a fragment running past the cell (chunk index + n > 16)
+     - the header is not trusted, so no context is marked and the rest of
+       the cell is discarded, while earlier pieces of the beat stand
+     - none
+     - `LENGTH_ERRORS`
+   * - idle header (bit 31)
+     - the chunk and the rest of the cell are padding
+     - none
+     - none
+   * - `fab_sop` against the cell position
+     - the beat is processed at the parser's index
+     - none
+     - `FRAMING_ERRORS`
+   * - bad CRC on a fragment of an open packet
+     - flag set at the fragment's stop piece, reported with the packet's
+       record
+     - `crc_error`
+     - `CRC_ERRORS`
+   * - non-first fragment whose sequence differs from the expected one
+     - flag set, expected = sequence + 1, counted once per fragment
+     - `sequence_error`
+     - `SEQUENCE_ERRORS`
+   * - first fragment on an open packet
+     - the open packet is posted truncated with its flags, then the new one
+       opens as in section 4
+     - `truncated`
+     - `TRUNCATIONS`
+   * - first and last fragment on an open packet
+     - the open packet is posted truncated, the new fragment is dropped and
+       the context is left closed, expected = sequence + 1
+     - `truncated`
+     - `TRUNCATIONS`, `DROPS`
+   * - non-first fragment on a closed context
+     - dropped, state unchanged, counted at its first piece only
+     - none
+     - `DROPS`
+   * - a piece that would take the count past 16,383
+     - not written, the count keeps the bytes written, and no later piece of
+       the packet is written
+     - `length_error`
+     - `LENGTH_ERRORS`, once per packet
+   * - beat without a fabric credit
+     - discarded
+     - none
+     - `DISCARDS`
+   * - beat while BIST runs or during the sweep after it
+     - discarded, and its credit retires
+     - none
+     - `DISCARDS`
+
+The continuation pieces of a dropped fragment see a closed context and are
+dropped without a count. A dropped fragment has no CRC or sequence check and
+is counted in `DROPS` only. A dropped or unwritten piece returns its fresh
+pointer (section 5.3), which closes the pointer leak of case C2 in the
+Vienne-ERE design review.
+
+A fabric that loses fragments of a context is caught by the continuous
+sequence (Vienne-ERE design review, case C1). If the loss ends an open packet
+without its last fragment and the next fragment is a first one, the packet is
+posted truncated. If the next fragment is a non-first one, it fails the sequence
+check and its packet is flagged, because a gap of 1 to 31 fragments never
+matches the expected value.
+
+
+8. Reset and initialization
+===========================
+
+`rst_n` is active low and synchronous to `clk` (the chip synchronizes it). It
+reaches exactly one register, `reset_capture`, which has no reset and whose
+inverted output is the early reset. The internal reset is distributed from it
+through two more register levels, so only edge registers are port registers
+and every unit gets its reset with a full cycle. Every flop that holds control
+state is reset synchronously, and every clock-gate enable includes reset.
+Macros are not reset.
+
+Cycle 1 is the first cycle in which `rst_n` is high. The sequence after reset
+is listed below (edge k ends cycle k).
+
+=======  ======================================================================
+Edge     Event
+=======  ======================================================================
+1        `reset_capture` samples `rst_n` high, the early reset ends
+2        first register level of the reset tree falls
+3        unit resets fall, and the units see reset for the last time
+4        first edge of normal operation, free-line credits and the sweep start
+=======  ======================================================================
+
+A reset of the block returns every unit to its reset state at once. Open
+packets, staged and queued records and the FIFO contents are lost. The
+fabric, the buffer manager and the completion consumer reset their credit
+counts with the engine, and the buffer manager initializes its pool. The port
+behaviour during and right after reset is given in the Vienne-ERE interface
+document, section 9.
+
+The register and `cq_credit` port registers have no reset. The registers that
+hold a request or a credit pulse behind them are reset by the early reset, so
+a transfer in cycle 1 is kept and served when the internal reset ends.
+
+The initialization sweep runs after every reset and after every BIST run. In
+step k (0 to 15) lane l writes context 4k + l into all four copies of its row
+and into the table, with `live_lane` = l, `open` = 0, flags 0, sequence 0,
+count 0 and head = next = a pointer popped from lane l. A step runs in a cycle
+in which all four lanes have a fresh pointer, so the sweep takes 16 cycles once
+the FIFOs hold pointers and uses 16 pointers (8 entries) per lane. The sweep
+then sets `init_done`. Only fabric credits wait for it. The register,
+free-line and completion ports work from the first cycle after reset.
+
+
+9. Memory BIST
+==============
+
+Three `ere_bist` controllers, one per memory group, run a March C- over every
+macro of their group in parallel at 1.1 GHz. The march uses solid backgrounds
+and six elements:
+
+    up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0)
+
+Each controller broadcasts one `bist_control_t` to its group. The collar in
+every `ere_sram_*` wrapper multiplexes the macro inputs (select =
+`bist_control.select`) and compares the read data with the expected solid
+value when `compare` is set. A read started in cycle t returns data in cycle
+t + 1, the collar registers the mismatch at the end of t + 1 and the
+controller makes it sticky in cycle t + 2. The collar adds no register to any
+functional path, and the select is driven by one register, `bist_select` in
+`ere_registers`, which is the case-analysis point of the modes (section 11).
+
+The run length per group is listed below. March C- makes 10 operations per
+word, and each controller adds a few cycles per element for read latency and
+address turnaround (estimate).
+
+===========  ======  =============  ==========================================
+Group        Words   Operations     Cycles from start to done (estimate)
+===========  ======  =============  ==========================================
+Context      64      640            about 660
+Free line    32      320            about 340
+Completion   128     1,280          about 1,300
+===========  ======  =============  ==========================================
+
+The run ends when all three controllers are done, so the completion group
+sets the count, far inside the bound of 20,000 cycles. The measured count is
+in the run record of the bench's BIST run.
+
+BIST is started through the register port, only while the engine is disabled,
+initialized and idle (the Vienne-ERE interface document, section 10). A start
+clears `init_done`, flushes the parser and CRC cell state and holds fabric
+credits off. At the end `bist_select` falls, the FIFOs are emptied, free-line
+credits resume (section 6.2) and the sweep runs again. A BIST run overwrites
+the free lines held by the FIFOs and the contexts, so it belongs to
+initialization.
+
+
+10. Scan
+========
+
+All flops are in 16 chains, balanced so that the longest chain is at most 5%
+longer than the shortest. The plan's 6,700 flops give about 420 flops per
+chain, which shifts in about 4.2 us at 100 MHz (estimate). `scan_in` and
+`scan_out` are on the south edge.
+
+Flops are mapped to `DFFHQN` cells at synthesis and replaced by `SDFH` scan
+cells after floorplan. Chains are stitched by location after global placement
+by the project's own scripts. `SDFH` has only an inverted output, so the
+polarity of each chain (whether `scan_out` shows `scan_in` inverted after the
+chain's length in shifts) is recorded with the chain. In the RTL the chains do
+not exist, `scan_out` is tied to 0 and `scan_in` is unread.
+
+The clock gates (`ere_clock_gate`, an `ICGx1_ASAP7_75t_R` inside) take
+`scan_en` as their test enable, so every gated flop shifts. `test_mode` holds
+the read and write enables of every macro low, on both the functional and
+the BIST path, so shift and capture leave memory contents unchanged. Macros
+are outside the chains and are tested by BIST.
+
+
+11. Clocking and timing
+=======================
+
+There is one clock domain. `clk` enters at the centre of the south edge. The
+three sign-off modes are listed below, each with its own SDC file.
+
+========  ==========  =========================================================
+Mode      Period      Held by case analysis
+========  ==========  =========================================================
+`func`    0.909 ns    `scan_en` = 0, `test_mode` = 0, `bist_select` = 0
+`bist`    0.909 ns    `scan_en` = 0, `test_mode` = 0, `bist_select` = 1
+`shift`   10 ns       `scan_en` = 1, `test_mode` = 1
+========  ==========  =========================================================
+
+`func` times the functional paths, including the collar multiplexers on
+every macro input. `bist` times the controllers, collars and macro paths.
+`shift` times the chains, with 3 ns of the period on every port. Uncertainty
+is 25 ps for setup and 10 ps for hold in every mode. Timing is signed off at
+SS (0.63 V, 100 C) and FF with 5% OCV on cells and nets and 10% on the
+macros, whose Liberty is typical only.
+
+The clock tree is built by the project's script from the south pin, with a
+trunk along the array's north-south axis. Gated branches are listed to the
+tree builder so that they are balanced with free ones. Registers at the ports
+must arrive within 45 ps of the mean, and clock slew stays under 60 ps at TT.
+
+The macros' clock pins hang on the register tree, not on a tree of their own,
+and arrive 40 ps ahead of the mean register arrival (designed offset,
+estimate). A macro input needs its data held 50 ps after the macro's clock,
+plus 10 ps of hold uncertainty. The fastest launch is a `DFFHQNx1` at FF, about
+28 ps from clock to output, followed by the collar multiplexer, so without an
+offset every macro input would need delay cells. The early clock also moves the
+read data earlier on the critical read path, and costs setup time only on the
+short address and write-data paths. Remaining hold shortfalls are fixed with
+delay cells placed in the channels.
+
+The critical paths and their first budgets at SS are listed below (estimates,
+replaced by the run records).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Path
+     - Budget
+   * - S3 loop, from the S3 and S4 registers through bypass, chain and
+       update back to S3
+     - about 350 ps of logic in 909 ps
+   * - Macro read into S3, with 240 ps derated clock to output, select and
+       update
+     - about 680 ps with setup
+   * - S1 parser loop, carried fragment state through four boundary steps
+     - about 350 ps
+   * - S1 CRC terms, XOR trees from 512 heavily loaded bits
+     - about 350 ps
+   * - Macro inputs, 50 ps hold at every corner
+     - clock offset and delay cells
+
+
+12. Floorplan
+=============
+
+12.1 Outline
+------------
+
+The outline is a rectangle 1.25 times as tall as it is wide, fixed at RTL
+freeze from the synthesized area with every flop counted as its scan version,
+at 53% utilization (cell and macro area over core area). The first estimate
+is 6,500 um2 of cells with scan flops and 4,720 um2 of macros (16 x 234.1 +
+4 x 102.1 + 2 x 280.9 um2). That gives a core of 11,220 / 0.53 = 21,170 um2,
+which is 130.1 um wide and 162.7 um tall (estimate). Sizing without the scan
+cells would start placement about 2.5 points above 53% (Vienne-ERE design
+review, finding m4).
+
+A keep-out of 20 um (x) by 24 um (y) at the northeast corner blocks placement
+and M1 to M7 for the chip's process and voltage monitor. M8 and M9 power may
+cross it. It takes 480 um2, 2.3% of the core.
+
+12.2 Context array
+------------------
+
+The data flows west to east. The port registers, parser and CRC terms sit
+along the west edge, and the write stage and `lw_*` output registers along the
+east edge below the keep-out.
+
+The 16 context macros form a 4 x 4 array at mid-block. Column r holds the four
+copies that lane r reads (banks [0..3][r]), so every read stays in the lane's
+own channel, and row w (south to north) holds the banks that lane w writes.
+Columns are paired face to face, the west column of each pair mirrored (MY)
+and the east one in R0, so that the pins of both face a common channel. Pair A
+(columns 0 and 1) serves lanes 0 and 1, and pair B (columns 2 and 3) serves
+lanes 2 and 3. Each channel holds its two lanes' logic with their S3 and S4
+registers. The S3 result of each lane drives the far channel once and serves
+both the writes and the bypass there, while each channel keeps its own copy of
+the S4 register.
+
+Each macro has a halo of 1.08 um (four rows), and neighbours are flush halo
+to halo. The channels are 16.2 um wide. The array is 4 x 8.36 + 2 x 16.2 +
+2 x 1.08 = 68.0 um wide and 4 x 28 + 3 x 2.16 = 118.5 um tall between macro
+edges (70.2 x 120.6 um with the outer halos). Its east halo ends at least
+14 um west of the keep-out, so the array is placed at about x = 26.9 to
+94.9 um in core coordinates. Its top halo abuts the FIFO row, which places it
+at about y = 25.2 to 143.7 um. No standard-cell row narrower than 14 um is
+left beside a macro.
+
+12.3 Free-line, completion and control
+--------------------------------------
+
+The four free-line FIFOs sit in a row along the north edge, the FIFOs of
+lanes 0 and 1 over pair A and those of lanes 2 and 3 over pair B, with their
+pins facing the channel between them. The row abuts the array's halo, so no
+sliver row is left between them (Vienne-ERE design review, finding m6).
+
+The two completion macros sit on the east side in the southern half, set
+back about 10 um from the edge so that the east pins keep both M4 and M6 and
+the staging buffer and `cq_*` registers sit between them and the edge.
+Macros keep orientations R0, MY, MX or R180, because their pins must face a
+channel on M4.
+
+The register block sits near its north pins. The reset capture register sits
+beside the `rst_n` pin on the south edge.
+
+12.4 Pins
+---------
+
+Pins are placed on M4 and M6 on the east and west edges and on M5 and M7 on
+the north and south edges. The pin counts against the edge length and the
+tracks of the allowed layers (M4 and M5 at 48 nm pitch, M6 and M7 at 64 nm)
+are listed below.
+
+=====  =====  ===========  ===============  ===============  ==============
+Edge   Pins   Length (um)  Tracks, layer 1  Tracks, layer 2  Tracks used
+=====  =====  ===========  ===============  ===============  ==============
+West   515    162.7        3,390 (M4)       2,542 (M6)       8.7%
+North  271    110.1        2,294 (M5)       1,720 (M7)       6.8%
+East   814    138.7        2,890 (M4)       2,167 (M6)       16.1%
+South  36     130.1        2,710 (M5)       2,033 (M7)       0.8%
+=====  =====  ===========  ===============  ===============  ==============
+
+The north and east lengths exclude the keep-out. The east edge is the densest,
+with one pin per 170 nm of edge. With pins alternating between the two layers,
+that leaves about five free tracks between neighbouring pins of one layer.
+
+12.5 Routing over the array
+---------------------------
+
+Macros block M1 to M4 only. M6 is the one horizontal signal layer over the
+array, and M5 and M7 run along the columns. The array's 118.5 um hold 1,851 M6
+tracks. The power straps over the array take about 160 of them (section 12.6),
+and the plan caps them at 260, which leaves at least 1,590 tracks. The nets
+that must cross the array from west to east are the 512-bit beat and the S3
+results of the four lanes (about 300 nets), about 810 in all, or about half of
+the free tracks. Part of the beat may pass south of the array, where the 24.1
+um below the array's halo offer about 500 M4 and 370 M6 tracks. The placement
+run of the trial netlist gives the usage (see the run records).
+
+12.6 Power grid
+---------------
+
+The grid has M1 and M2 followpin rails, M5 and M6 straps and a coarse M7, M8
+and M9 mesh, with the block pins on M9. Only M8 and M9 cross the keep-out.
+Each macro gets M5 straps over its M4 supply pins.
+
+The first estimate of power is 35 mW for the macros (16 and 4 at 1.5 mW, 2 at
+2.5 mW, all active) and about 25 mW for the cells, 60 mW in all, or about
+2.8 W/mm2 over the core. At the typical supply of 0.7 V this is 86 mA per rail
+and 4.05 uA/um2, and 3% per rail allows 21 mV. Each level of the grid carries
+its straps' current to the crossings with the level above. A strap of pitch p
+per net fed at crossings L apart drops J p r L^2 / 8, where J is the current
+density and r the strap's resistance per um. The levels are listed below with
+resistances from the platform's extraction figures (M8 taken as M7, so all are
+estimates).
+
+=========  ====  ==========  ==============  ==========  ===========  ========
+Layer      Dir   Width (um)  Pitch/net (um)  r (ohm/um)  Fed every    Drop
+=========  ====  ==========  ==============  ==========  ===========  ========
+M1 + M2    H     0.018       0.54            27.9        2.16 (M5)    0.04 mV
+M5         V     0.12        2.16            3.86        14.0 (M6)    0.83 mV
+M6         H     0.544       14.0            0.70        10.8 (M7)    0.58 mV
+M7         V     0.544       10.8            0.74        21.6 (M8)    1.88 mV
+M8         H     1.0         21.6            0.40        21.6 (M9)    2.04 mV
+M9         V     1.0         21.6            pins        none         none
+=========  ====  ==========  ==============  ==========  ===========  ========
+
+The sum, 5.4 mV (0.8%), holds for the average density. The macros are local
+hot spots (the FIFOs at about 14.7 W/mm2, the completion macros at 8.9 and
+the context macros at 6.4), which multiply the drop of the lower levels by up
+to about 5. That gives about 13 mV (1.9%) at a FIFO, inside the 3%. Extra
+metal goes on M7 to M9, never on M6 over the array. The sparse M6 pitch of
+14 um per net still crosses every 28 um context macro twice with each net. The
+`signoff ir` run at the workload's activity replaces this estimate.
+
+12.7 Floorplan note
+-------------------
+
+The macros are placed flush halo to halo on the placement grid. The context
+banks form the 4 x 4 array of section 12.2, with column r read by lane r, row
+w written by lane w, columns 0 and 2 in MY and columns 1 and 3 in R0. The
+free-line FIFOs form one row along the north edge, the FIFO of lane l above
+the channel that serves lane l, abutting the array's halo. The two completion
+macros are stacked on the east side in the southern half, the even bank south
+of the odd bank, set back from the east edge.
+
+Each BIST controller is placed with its group. `u_bist_context` sits in the
+southern end of the array's channels, `u_bist_freeline` beside the FIFO row
+and `u_bist_completion` beside the completion macros. The register block,
+which drives `bist_select` to all 22 collars, sits near the north pins.
+
+The 16 chains are ordered by location after global placement. The placed
+flops are split into 16 vertical strips of equal flop count from west to east,
+and chain k, from `scan_in[k]` to `scan_out[k]`, serves strip k. Each chain
+runs north from its input and back south to its output in nearest-neighbour
+order. The pins of chain k sit on the south edge in the same west to east
+order. The stitching script writes each chain's length, order and polarity
+into the run record of the scan insertion.

@@ -1,0 +1,165 @@
+# =============================================================================
+# macro_place.tcl: context array, free-line row and completion queue
+# =============================================================================
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+set core_top   [expr {double([$core yMax]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set keepout [[lindex [$block getBlockages] 0] getBBox]
+set keepout_x [expr {double([$keepout xMin]) / $dbu}]
+
+set halo    $::env(MACRO_HALO)
+set channel $::env(MACRO_CHANNEL)
+set rows    $::env(MIN_ROW_WIDTH)
+set site 0.054
+set row  0.270
+
+# -----------------------------------------------------------------------------
+# Macros by group, from the hierarchy names
+# -----------------------------------------------------------------------------
+# Flattened names keep the generate indices as escaped brackets.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    switch [[$inst getMaster] getName] {
+        fakeregfile_64x64 {
+            regexp {g_write\\?\[(\d)\\?\][./]g_read\\?\[(\d)\\?\]} $name -> writer reader
+            set context($writer,$reader) $inst
+        }
+        fakeregfile_32x46 {
+            regexp {g_lane\\?\[(\d)\\?\]} $name -> lane
+            set freeline($lane) $inst
+        }
+        fakeregfile_128x64 {
+            regexp {g_bank\\?\[(\d)\\?\]} $name -> bank
+            set completion($bank) $inst
+        }
+    }
+}
+if {[array size context] != 16 || [array size freeline] != 4 || [array size completion] != 2} {
+    error "expected 16 context, 4 free-line and 2 completion macros, found\
+        [array size context], [array size freeline] and [array size completion]"
+}
+
+proc snap {value origin pitch} {
+    return [expr {$origin + ceil(($value - $origin) / $pitch - 1e-6) * $pitch}]
+}
+
+set context_width  [expr {double([[$context(0,0) getMaster] getWidth]) / $dbu}]
+set context_height [expr {double([[$context(0,0) getMaster] getHeight]) / $dbu}]
+set fifo_width     [expr {double([[$freeline(0) getMaster] getWidth]) / $dbu}]
+set fifo_height    [expr {double([[$freeline(0) getMaster] getHeight]) / $dbu}]
+set queue_width    [expr {double([[$completion(0) getMaster] getWidth]) / $dbu}]
+set queue_height   [expr {double([[$completion(0) getMaster] getHeight]) / $dbu}]
+
+# -----------------------------------------------------------------------------
+# Completion queue: east side, southern half
+# -----------------------------------------------------------------------------
+# Pins face west to the staging logic. The stack stands back from the east
+# edge by one full row width, so east-edge pins keep M4 as well as M6.
+set queue_x [snap [expr {$core_right - $halo - $rows - $queue_width}] $core_x $site]
+if {$queue_x + $queue_width + $halo + $rows > $core_right} {
+    set queue_x [expr {$queue_x - $site}]
+}
+set y $core_y
+foreach bank {0 1} {
+    place_macro -macro_name [$completion($bank) getName] -location [list $queue_x $y] -orientation R0
+    set y [snap [expr {$y + $queue_height + 2 * $halo}] $core_y $row]
+}
+
+# -----------------------------------------------------------------------------
+# Context array: columns by read port, paired face to face
+# -----------------------------------------------------------------------------
+# Column r holds bank[0..3][r]. The left column of each pair is mirrored so
+# both columns' pins face the pair's channel. The array sits mid-block and moves
+# west until full rows remain towards the keep-out and the completion stack.
+set column_pitch_pair [snap [expr {$context_width + $channel}] 0 $site]
+set column_pitch_back [snap [expr {$context_width + 2 * $halo}] 0 $site]
+set array_width [expr {2 * $column_pitch_pair + $column_pitch_back + $context_width}]
+
+set array_x [expr {$core_x + ($core_right - $core_x - $array_width) / 2}]
+set array_x [expr {min($array_x, $keepout_x - $halo - $rows - $array_width)}]
+set array_x [expr {min($array_x, $queue_x - 2 * $halo - $rows - $array_width)}]
+set array_x [expr {$core_x + floor(($array_x - $core_x) / $site) * $site}]
+if {$array_x - $core_x - $halo < $rows} {
+    error "core too narrow for the context array: [format %.2f [expr {$array_x - $core_x}]] um west of it"
+}
+
+set column_x(0) $array_x
+set column_x(1) [expr {$array_x + $column_pitch_pair}]
+set column_x(2) [expr {$column_x(1) + $column_pitch_back}]
+set column_x(3) [expr {$column_x(2) + $column_pitch_pair}]
+set orientation(0) MY
+set orientation(1) R0
+set orientation(2) MY
+set orientation(3) R0
+
+# The free-line row is flush with the core's north edge and the array abuts
+# its halo, so no row is left between them.
+set fifo_y [expr {$core_y + floor(($core_top - $fifo_height - $core_y) / $row) * $row}]
+set array_pitch [snap [expr {$context_height + 2 * $halo}] 0 $row]
+set array_top [expr {$core_y + floor(($fifo_y - 2 * $halo - $core_y) / $row) * $row}]
+set array_y [expr {$array_top - 3 * $array_pitch - $context_height}]
+set array_y [expr {$core_y + floor(($array_y - $core_y) / $row) * $row}]
+if {$array_y - $core_y - $halo < $rows} {
+    error "core too short for the context array: [format %.2f [expr {$array_y - $core_y}]] um south of it"
+}
+
+for {set reader 0} {$reader < 4} {incr reader} {
+    for {set writer 0} {$writer < 4} {incr writer} {
+        place_macro -macro_name [$context($writer,$reader) getName] \
+            -location [list $column_x($reader) [expr {$array_y + $writer * $array_pitch}]] \
+            -orientation $orientation($reader)
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Free-line FIFOs: one above each lane's column
+# -----------------------------------------------------------------------------
+# Each FIFO takes its column's orientation, so its pins face the same channel,
+# and is aligned with the column's outer edge so that the two middle FIFOs
+# abut halo to halo.
+foreach lane {0 1 2 3} {
+    set x $column_x($lane)
+    if {$orientation($lane) eq "R0"} {
+        set x [snap [expr {$x + $context_width - $fifo_width}] $core_x $site]
+    }
+    place_macro -macro_name [$freeline($lane) getName] -location [list $x $fifo_y] \
+        -orientation $orientation($lane)
+}
+
+# -----------------------------------------------------------------------------
+# Legality
+# -----------------------------------------------------------------------------
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+        lappend macros $inst
+    }
+}
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getOrient] ni {R0 MY MX R180}} {
+        error "[$inst getName] has orientation [$inst getOrient]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "[$inst getName] lies outside the core"
+    }
+    if {[$box xMax] > [$keepout xMin] && [$box yMax] > [$keepout yMin]} {
+        error "[$inst getName] overlaps the keep-out"
+    }
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+            [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            error "[$inst getName] overlaps [$other getName]"
+        }
+    }
+}
+puts "Macro placement: [llength $macros] macros, array at [format {%.3f %.3f} $array_x $array_y],\
+    width [format %.2f $array_width] um"

@@ -1,0 +1,1596 @@
+// =============================================================================
+// vienne_ere_tb.sv: self-checking top-level testbench of Vienne-ERE
+// =============================================================================
+
+`timescale 1ns / 1ps
+
+module vienne_ere_tb;
+
+  import ere_fabric::*;
+  import ere_ledger::*;
+  import ere_reference::*;
+
+  // ---------------------------------------------------------------------------
+  // Register map
+  // ---------------------------------------------------------------------------
+  localparam logic [11:0] REG_ID           = 12'h000;
+  localparam logic [11:0] REG_CONTROL      = 12'h004;
+  localparam logic [11:0] REG_STATUS       = 12'h008;
+  localparam logic [11:0] REG_CREDIT_LIMIT = 12'h00C;
+  localparam logic [11:0] REG_FREE_LEVEL   = 12'h010;
+  localparam logic [11:0] REG_QUEUE_LEVEL  = 12'h014;
+  localparam logic [11:0] REG_CREDITS      = 12'h018;
+  localparam logic [11:0] REG_COUNTERS     = 12'h040;
+  localparam logic [11:0] REG_BIST_CONTROL = 12'h080;
+  localparam logic [11:0] REG_BIST_STATUS  = 12'h084;
+  localparam logic [11:0] REG_BIST_FAIL    = 12'h088;
+  localparam logic [11:0] REG_BIST_CYCLES  = 12'h08C;
+
+  localparam logic [31:0] ID_VALUE         = 32'h4552_4501;
+
+  localparam int STATUS_INIT_DONE = 0;
+  localparam int STATUS_IDLE      = 1;
+  localparam int STATUS_BIST      = 2;
+
+  localparam int BIST_DONE        = 0;
+  localparam int BIST_FAILED      = 1;
+  localparam int BIST_RUNNING     = 2;
+  localparam int BIST_REFUSED     = 3;
+
+  localparam int REQUEST_TIMED    = 0;
+  localparam int REQUEST_HELD     = 1;
+  localparam int REQUEST_DROPPED  = 2;
+
+  localparam int FAILURE_LIMIT    = 20;
+
+  // ---------------------------------------------------------------------------
+  // Clock
+  // ---------------------------------------------------------------------------
+  real  period_ns;
+  real  high_ns;
+  logic clk;
+
+  // The half periods are rounded apart so that the period stays exact at 1 ps.
+  initial begin
+    period_ns = 0.909;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    clk     = 1'b0;
+    forever begin
+      #(period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Design
+  // ---------------------------------------------------------------------------
+  logic         rst_n;
+  logic         fab_valid;
+  logic         fab_sop;
+  logic [511:0] fab_data;
+  logic         fab_credit;
+  logic [3:0]   fl_valid;
+  logic [183:0] fl_data;
+  logic [3:0]   fl_credit;
+  logic         reg_req;
+  logic         reg_we;
+  logic [11:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic [3:0]   lw_valid;
+  logic [91:0]  lw_addr;
+  logic [91:0]  lw_next;
+  logic [23:0]  lw_first;
+  logic [23:0]  lw_last;
+  logic [511:0] lw_data;
+  logic         cq_valid;
+  logic [63:0]  cq_data;
+  logic         cq_credit;
+  logic         scan_en;
+  logic         test_mode;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  vienne_ere dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .fab_valid (fab_valid),
+    .fab_sop   (fab_sop),
+    .fab_data  (fab_data),
+    .fab_credit(fab_credit),
+    .fl_valid  (fl_valid),
+    .fl_data   (fl_data),
+    .fl_credit (fl_credit),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata),
+    .lw_valid  (lw_valid),
+    .lw_addr   (lw_addr),
+    .lw_next   (lw_next),
+    .lw_first  (lw_first),
+    .lw_last   (lw_last),
+    .lw_data   (lw_data),
+    .cq_valid  (cq_valid),
+    .cq_data   (cq_data),
+    .cq_credit (cq_credit),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // ===========================================================================
+  // Bench state
+  // ===========================================================================
+  // Everything is sampled and driven on the falling edge, so that the design's
+  // registers and any clock tree in a netlist never race the bench. At the
+  // falling edge after rising edge N, cycle is N, the outputs show what edge N
+  // registered, and the inputs set now are captured at edge N+1.
+  longint         cycle;
+  longint         cycle_limit;
+  event           ticked;
+  int             failures;
+  string          test_name;
+
+  reference_model reference;
+  line_ledger     ledger;
+  fabric_source   source;
+
+  // Fabric
+  logic [511:0]   fabric_beats [$];
+  bit             fabric_sops [$];
+  bit             fabric_send;
+  bit             fabric_auto;
+  int             fabric_budget;
+  int             fabric_delay;
+  int             fabric_pause_percent;
+  longint         fabric_credits [$];
+  int             uncredited_beats;
+  longint         uncredited_sent;
+  int             bist_beats;
+  bit             credits_allowed;
+  int             credit_limit;
+  int             credit_peak;
+  bit             measuring;
+  longint         first_accept;
+  longint         last_accept;
+  int             accepted;
+
+  // Buffer manager
+  int             manager_owed [4];
+  longint         manager_credit_time [4][$];
+  longint         manager_last_push [4];
+  int             manager_delay;
+  int             manager_gap;
+  bit             manager_hold;
+  bit             manager_junk;
+  int             pool_size;
+  bit             pool_drained;
+  int             manager_peak;
+
+  // Completion consumer
+  int             consumer_credits;
+  int             consumer_window;
+  bit             consumer_withhold;
+  int             records_received;
+
+  // Line writes
+  int             latency;
+
+  // Register port
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+    int          id;
+    int          mode;
+    longint      sent;
+    bit          monitor;
+  } request_t;
+
+  request_t       request_queue [$];
+  request_t       request_pending [$];
+  logic [31:0]    register_value [int];
+  longint         register_edge [int];
+  int             request_count;
+  logic [11:0]    monitor_address;
+  int             monitor_period;
+  int             monitor_free_min;
+  int             monitor_queue_max;
+  int             monitor_staging_max;
+
+  // Reset
+  bit             reset_active;
+  longint         reset_fall;
+
+  // ===========================================================================
+  // Reporting
+  // ===========================================================================
+  function automatic void fail(string message);
+    failures += 1;
+    if (failures <= FAILURE_LIMIT)
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void finish_run();
+    if (pool_drained)
+      fail("the line pool ran dry while the buffer manager owed pointers");
+    $display("run %s: %0d cycles, %0d records checked, %0d lines in use, credits peak %0d",
+             test_name, cycle, records_received, ledger.lines_in_use, credit_peak);
+    $display("counters: beats %0d pieces %0d packets %0d drops %0d crc %0d length %0d sequence %0d truncations %0d discards %0d framing %0d",
+             reference.counter[BEATS], reference.counter[PIECES], reference.counter[PACKETS],
+             reference.counter[DROPS], reference.counter[CRC_ERRORS], reference.counter[LENGTH_ERRORS],
+             reference.counter[SEQUENCE_ERRORS], reference.counter[TRUNCATIONS],
+             reference.counter[DISCARDS], reference.counter[FRAMING_ERRORS]);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d mismatches", failures);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  function automatic logic [511:0] random_beat();
+    logic [511:0] data;
+    for (int i = 0; i < 16; i++)
+      data[32*i +: 32] = $urandom;
+    return data;
+  endfunction
+
+  // ===========================================================================
+  // Fabric model
+  // ===========================================================================
+  function automatic void queue_cell(fabric_cell cell_buffer);
+    for (int j = 0; j < 4; j++) begin
+      fabric_beats.push_back(cell_buffer.beat(j));
+      fabric_sops.push_back(j == 0);
+    end
+  endfunction
+
+  function automatic int usable_credit();
+    foreach (fabric_credits[i])
+      if (fabric_credits[i] <= cycle)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic void observe_fabric();
+    if (!fab_credit)
+      return;
+    if (!credits_allowed)
+      fail("fabric credit while the engine is disabled, initializing or in BIST");
+    fabric_credits.push_back(cycle + fabric_delay);
+    if (fabric_credits.size() > credit_peak)
+      credit_peak = fabric_credits.size();
+    if (fabric_credits.size() > credit_limit)
+      fail($sformatf("%0d fabric credits outstanding against a limit of %0d",
+                     fabric_credits.size(), credit_limit));
+    if (reference.records.size() + 4 * fabric_credits.size() > 256)
+      fail($sformatf("credit granted with %0d records pending and %0d beats credited",
+                     reference.records.size(), fabric_credits.size()));
+  endfunction
+
+  function automatic void drive_fabric();
+    int           slot;
+    logic [511:0] data;
+    bit           sop;
+    fab_valid = 1'b0;
+    fab_sop   = 1'b0;
+    slot      = usable_credit();
+    if (uncredited_beats > 0 && fabric_credits.size() == 0) begin
+      fab_valid        = 1'b1;
+      fab_sop          = 1'($urandom);
+      fab_data         = random_beat();
+      uncredited_beats -= 1;
+      uncredited_sent  = cycle;
+      reference.discard();
+      return;
+    end
+    if (bist_beats > 0 && slot >= 0) begin
+      fab_valid  = 1'b1;
+      fab_sop    = 1'b1;
+      fab_data   = random_beat();
+      bist_beats -= 1;
+      fabric_credits.delete(slot);
+      reference.discard();
+      return;
+    end
+    if (fabric_beats.size() == 0 && fabric_auto && fabric_budget > 0) begin
+      queue_cell(source.next_cell());
+      fabric_budget -= 4;
+    end
+    if (!fabric_send || fabric_beats.size() == 0 || slot < 0)
+      return;
+    if ($urandom_range(99, 0) < fabric_pause_percent)
+      return;
+    data = fabric_beats.pop_front();
+    sop  = fabric_sops.pop_front();
+    fab_valid = 1'b1;
+    fab_sop   = sop;
+    fab_data  = data;
+    fabric_credits.delete(slot);
+    reference.accept(data, sop, cycle + 1);
+    if (measuring) begin
+      if (first_accept < 0)
+        first_accept = cycle + 1;
+      last_accept = cycle + 1;
+      accepted   += 1;
+    end
+  endfunction
+
+  // ===========================================================================
+  // Buffer manager
+  // ===========================================================================
+  function automatic void observe_manager();
+    for (int l = 0; l < 4; l++) begin
+      if (fl_credit[l]) begin
+        manager_owed[l] += 1;
+        manager_credit_time[l].push_back(cycle);
+        if (manager_owed[l] > manager_peak)
+          manager_peak = manager_owed[l];
+        if (manager_owed[l] > 32)
+          fail($sformatf("lane %0d has %0d free-line credits outstanding", l, manager_owed[l]));
+      end
+    end
+  endfunction
+
+  function automatic void drive_manager();
+    int first;
+    int second;
+    fl_valid = '0;
+    for (int l = 0; l < 4; l++) begin
+      if (manager_hold || manager_owed[l] == 0)
+        continue;
+      if (manager_credit_time[l][0] + manager_delay > cycle)
+        continue;
+      if (cycle - manager_last_push[l] < manager_gap)
+        continue;
+      if (manager_junk) begin
+        first  = ledger.junk_pointer();
+        second = ledger.junk_pointer();
+      end else if (ledger.pool.size() < 2) begin
+        pool_drained = 1;
+        continue;
+      end else begin
+        first  = ledger.give(l);
+        second = ledger.give(l);
+      end
+      fl_valid[l]         = 1'b1;
+      fl_data[46*l +: 46] = {23'(second), 23'(first)};
+      manager_owed[l]    -= 1;
+      manager_last_push[l] = cycle;
+      void'(manager_credit_time[l].pop_front());
+    end
+  endfunction
+
+  // ===========================================================================
+  // Packet memory: line writes against the model
+  // ===========================================================================
+  function automatic void check_lane(beat_expect beat, int l);
+    int          address;
+    int          next;
+    int          first;
+    int          last;
+    string       error;
+    packet_image packet;
+    address = int'(lw_addr[23*l +: 23]);
+    next    = int'(lw_next[23*l +: 23]);
+    first   = int'(lw_first[6*l +: 6]);
+    last    = int'(lw_last[6*l +: 6]);
+    if (first != beat.first[l] || last != beat.last[l])
+      fail($sformatf("lane %0d context %0d bytes %0d..%0d, expected %0d..%0d",
+                     l, beat.context_id[l], first, last, beat.first[l], beat.last[l]));
+    error = ledger.write_line(l, beat.context_id[l], address, next, lw_data, first, last);
+    if (error != "") begin
+      fail(error);
+      return;
+    end
+    packet = beat.packet[l];
+    if (!packet.head_known) begin
+      packet.head_known = 1;
+      packet.head       = address;
+    end
+    packet.lines.push_back(address);
+  endfunction
+
+  function automatic void observe_lines();
+    beat_expect beat;
+    beat = null;
+
+    // The first line write fixes the latency, which is then held for every beat.
+    if (latency < 0) begin
+      if (lw_valid == '0) begin
+        while (reference.beats.size() > 0 && reference.beats[0].capture + 7 < cycle) begin
+          if (reference.beats[0].any_write)
+            fail("no line write within 7 cycles of a beat's capture");
+          void'(reference.beats.pop_front());
+        end
+        return;
+      end
+      foreach (reference.beats[i]) begin
+        if (reference.beats[i].any_write) begin
+          latency = int'(cycle - reference.beats[i].capture);
+          break;
+        end
+      end
+      if (latency < 0) begin
+        fail($sformatf("line write 0x%h with no beat pending", lw_valid));
+        return;
+      end
+      if (latency < 1 || latency > 7)
+        fail($sformatf("line writes %0d cycles after capture", latency));
+    end
+
+    while (reference.beats.size() > 0 && reference.beats[0].capture + latency < cycle) begin
+      if (reference.beats[0].any_write)
+        fail("a beat's line writes did not appear");
+      void'(reference.beats.pop_front());
+    end
+    if (reference.beats.size() > 0 && reference.beats[0].capture + latency == cycle)
+      beat = reference.beats.pop_front();
+
+    if (beat != null && beat.any_write && lw_data !== beat.data)
+      fail("lw_data differs from the beat");
+    for (int l = 0; l < 4; l++) begin
+      if (beat != null && beat.write[l]) begin
+        if (!lw_valid[l])
+          fail($sformatf("lane %0d context %0d line write missing", l, beat.context_id[l]));
+        else
+          check_lane(beat, l);
+      end else if (lw_valid[l]) begin
+        fail($sformatf("lane %0d unexpected line write to 0x%06h", l, lw_addr[23*l +: 23]));
+      end
+    end
+  endfunction
+
+  // ===========================================================================
+  // Completion consumer
+  // ===========================================================================
+  function automatic void check_record();
+    record_expect expected;
+    byte unsigned payload [$];
+    int           path [$];
+    int           context_id;
+    int           head;
+    int           count;
+    bit [3:0]     flags;
+    bit [3:0]     expected_flags;
+
+    context_id = int'(cq_data[5:0]);
+    head       = int'(cq_data[28:6]);
+    count      = int'(cq_data[42:29]);
+    flags      = cq_data[46:43];
+    if (reference.records.size() == 0) begin
+      fail($sformatf("completion record %h with none expected", cq_data));
+      return;
+    end
+    expected       = reference.records.pop_front();
+    expected_flags = {expected.truncated, expected.sequence_error, expected.length_error,
+                      expected.crc_error};
+    records_received += 1;
+    if (context_id != expected.context_id || count != expected.count || flags != expected_flags) begin
+      fail($sformatf("record context %0d count %0d flags %b, expected context %0d count %0d flags %b (truncated, sequence, length, crc)",
+                     context_id, count, flags, expected.context_id, expected.count, expected_flags));
+      return;
+    end
+    if (!expected.packet.head_known) begin
+      fail($sformatf("record of context %0d posted before its first line write", context_id));
+      return;
+    end
+    if (head != expected.packet.head) begin
+      fail($sformatf("record of context %0d head 0x%06h, expected 0x%06h",
+                     context_id, head, expected.packet.head));
+      return;
+    end
+
+    // Reassembly from the head through the next pointers
+    ledger.gather(head, expected.packet.lines.size(), payload, path);
+    if (path != expected.packet.lines)
+      fail($sformatf("context %0d: the next pointers from head 0x%06h do not follow the lines written",
+                     context_id, head));
+    else if (payload != expected.packet.payload)
+      fail($sformatf("context %0d: reassembled payload of %0d bytes differs from the packet",
+                     context_id, payload.size()));
+    foreach (expected.packet.lines[i])
+      ledger.release_line(expected.packet.lines[i]);
+  endfunction
+
+  function automatic void observe_consumer();
+    if (!cq_valid)
+      return;
+    if (consumer_credits == 0)
+      fail("completion record sent without a credit");
+    else
+      consumer_credits -= 1;
+    check_record();
+  endfunction
+
+  function automatic void drive_consumer();
+    cq_credit = 1'b0;
+    if (reset_active || consumer_withhold || consumer_credits >= consumer_window)
+      return;
+    cq_credit        = 1'b1;
+    consumer_credits += 1;
+  endfunction
+
+  // ===========================================================================
+  // Register port
+  // ===========================================================================
+  function automatic void observe_monitor(request_t request, logic [31:0] value);
+    case (request.address)
+      REG_FREE_LEVEL:
+        for (int l = 0; l < 4; l++)
+          if (int'(value[8*l +: 6]) < monitor_free_min)
+            monitor_free_min = int'(value[8*l +: 6]);
+      REG_QUEUE_LEVEL: begin
+        if (int'(value[8:0]) > monitor_queue_max)
+          monitor_queue_max = int'(value[8:0]);
+        if (int'(value[21:16]) > monitor_staging_max)
+          monitor_staging_max = int'(value[21:16]);
+        if (value[8:0] > 256 || value[21:16] > 32)
+          fail($sformatf("queue level %0d, staging level %0d", value[8:0], value[21:16]));
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void observe_registers();
+    request_t request;
+    if (reg_ack) begin
+      if (request_pending.size() == 0) begin
+        fail("register acknowledge with no request outstanding");
+      end else begin
+        request = request_pending.pop_front();
+        if (request.mode == REQUEST_TIMED && cycle != request.sent + 3)
+          fail($sformatf("register acknowledge %0d cycles after the request, expected 3",
+                         cycle - request.sent));
+        register_value[request.id] = reg_rdata;
+        register_edge[request.id]  = request.sent + 2;
+        if (request.monitor)
+          observe_monitor(request, reg_rdata);
+      end
+    end
+    if (request_pending.size() > 0) begin
+      request = request_pending[0];
+      if ((request.mode == REQUEST_TIMED && cycle >= request.sent + 3) ||
+          (request.mode == REQUEST_HELD && cycle >= request.sent + 24)) begin
+        fail($sformatf("no register acknowledge for the request to 0x%03h", request.address));
+        void'(request_pending.pop_front());
+        register_value[request.id] = 'x;
+        register_edge[request.id]  = -1;
+      end
+    end
+  endfunction
+
+  function automatic int register_issue(bit write, logic [11:0] address, logic [31:0] data = 0,
+                                        int mode = REQUEST_TIMED, bit monitor = 0);
+    request_t request;
+    request_count   += 1;
+    request.write   = write;
+    request.address = address;
+    request.data    = data;
+    request.id      = request_count;
+    request.mode    = mode;
+    request.sent    = -1;
+    request.monitor = monitor;
+    request_queue.push_back(request);
+    return request.id;
+  endfunction
+
+  function automatic void drive_request(request_t request);
+    reg_req   = 1'b1;
+    reg_we    = request.write;
+    reg_addr  = request.address;
+    reg_wdata = request.data;
+    request.sent = cycle;
+    if (request.mode != REQUEST_DROPPED)
+      request_pending.push_back(request);
+  endfunction
+
+  function automatic void drive_registers();
+    reg_req = 1'b0;
+    if (request_queue.size() == 0 && monitor_period > 0 && !reset_active &&
+        cycle % monitor_period == 0)
+      void'(register_issue(1'b0, monitor_address, 0, REQUEST_TIMED, 1'b1));
+    if (request_queue.size() > 0)
+      drive_request(request_queue.pop_front());
+  endfunction
+
+  // ===========================================================================
+  // Cycle loop
+  // ===========================================================================
+  initial begin
+    forever begin
+      @(negedge clk);
+      cycle += 1;
+      if (reset_active) begin
+        if (cycle >= reset_fall + 5 &&
+            (fab_credit || fl_credit != '0 || reg_ack || cq_valid || lw_valid != '0))
+          fail("a credit, acknowledge or valid output is high during reset");
+        if (cycle >= reset_fall + 5)
+          observe_registers();
+      end else begin
+        observe_registers();
+        observe_fabric();
+        observe_manager();
+        observe_lines();
+        observe_consumer();
+      end
+      drive_fabric();
+      drive_manager();
+      drive_consumer();
+      drive_registers();
+      if (cycle >= cycle_limit) begin
+        fail($sformatf("watchdog: run %s passed %0d cycles", test_name, cycle_limit));
+        finish_run();
+      end
+      if (failures >= FAILURE_LIMIT)
+        finish_run();
+      ->ticked;
+    end
+  end
+
+  // ===========================================================================
+  // Scenario helpers
+  // ===========================================================================
+  task automatic wait_cycles(int count);
+    repeat (count) @(ticked);
+  endtask
+
+  task automatic register_wait(int id);
+    int waited;
+    waited = 0;
+    while (!register_value.exists(id)) begin
+      @(ticked);
+      waited += 1;
+      if (waited > 200) begin
+        fail("register request never completed");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic register_write(logic [11:0] address, logic [31:0] data);
+    int id;
+    id = register_issue(1'b1, address, data);
+    register_wait(id);
+  endtask
+
+  task automatic register_read(logic [11:0] address, output logic [31:0] data);
+    int id;
+    id = register_issue(1'b0, address);
+    register_wait(id);
+    data = register_value[id];
+  endtask
+
+  task automatic register_expect(logic [11:0] address, logic [31:0] expected,
+                                 logic [31:0] mask, string what);
+    logic [31:0] value;
+    register_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                     what, address, value, expected, mask));
+  endtask
+
+  task automatic wait_status(int bit_index, bit value, int limit, string what);
+    logic [31:0] status;
+    longint      start;
+    start = cycle;
+    forever begin
+      register_read(REG_STATUS, status);
+      if (status[bit_index] === value)
+        return;
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: STATUS bit %0d not %0d after %0d cycles", what, bit_index, value, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_until_quiet(int limit, string what);
+    longint start;
+    start = cycle;
+    while (fabric_beats.size() > 0 || reference.beats.size() > 0 ||
+           (reference.records.size() > 0 && !consumer_withhold)) begin
+      @(ticked);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: %0d beats queued, %0d beats and %0d records outstanding after %0d cycles",
+                       what, fabric_beats.size(), reference.beats.size(),
+                       reference.records.size(), limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Reset alone: the environment resets with the engine, and the line pool is
+  // initialized again.
+  function automatic void environment_reset();
+    fabric_beats.delete();
+    fabric_sops.delete();
+    fabric_credits.delete();
+    uncredited_beats = 0;
+    bist_beats       = 0;
+    credits_allowed  = 0;
+    credit_limit     = 8;
+    for (int l = 0; l < 4; l++) begin
+      manager_owed[l] = 0;
+      manager_credit_time[l].delete();
+      manager_last_push[l] = -1000;
+    end
+    manager_junk     = 0;
+    consumer_credits = 0;
+    request_queue.delete();
+    request_pending.delete();
+    reference.clear();
+    reference.clear_counters();
+    ledger.restart(pool_size);
+    for (int c = 0; c < 64; c++)
+      source.remaining[c] = 0;
+  endfunction
+
+  task automatic reset_engine(int low_cycles, bit probe, output int probe_id);
+    probe_id     = 0;
+    rst_n        = 1'b0;
+    reset_active = 1;
+    reset_fall   = cycle;
+    environment_reset();
+    fab_valid = 1'b0;
+    fl_valid  = '0;
+    cq_credit = 1'b0;
+    reg_req   = 1'b0;
+    for (int i = 0; i < low_cycles; i++) begin
+      @(ticked);
+      // A request while reset is asserted must be ignored.
+      if (probe && i == low_cycles / 2)
+        void'(register_issue(1'b0, REG_ID, 0, REQUEST_DROPPED));
+    end
+    rst_n        = 1'b1;
+    reset_active = 0;
+    if (probe) begin
+      // Register read and completion credit in the first cycle after rst_n rises
+      probe_id = register_issue(1'b0, REG_CREDIT_LIMIT, 0, REQUEST_HELD);
+      drive_request(request_queue.pop_front());
+      cq_credit        = 1'b1;
+      consumer_credits = 1;
+    end
+  endtask
+
+  task automatic bring_up(bit enable);
+    int unused;
+    reset_engine(8, 0, unused);
+    wait_cycles(4);
+    wait_status(STATUS_INIT_DONE, 1'b1, 3000, "initialization after reset");
+    register_expect(REG_ID, ID_VALUE, '1, "identification");
+    register_expect(REG_STATUS, 32'h3, 32'hF, "status after initialization");
+    if (enable)
+      enable_engine();
+  endtask
+
+  task automatic enable_engine();
+    credits_allowed = 1;
+    register_write(REG_CONTROL, 32'd1);
+    register_expect(REG_CONTROL, 32'd1, 32'd1, "enable");
+  endtask
+
+  task automatic disable_engine();
+    register_write(REG_CONTROL, 32'd0);
+    wait_cycles(3);
+    credits_allowed = 0;
+  endtask
+
+  // The bench's copy of the limit is raised before the write and lowered after it.
+  task automatic set_credit_limit(int limit);
+    if (limit > credit_limit)
+      credit_limit = limit;
+    register_write(REG_CREDIT_LIMIT, limit);
+    wait_cycles(3);
+    credit_limit = limit;
+    register_expect(REG_CREDIT_LIMIT, limit, 32'hF, "credit limit");
+  endtask
+
+  task automatic traffic(int beats, int limit);
+    longint start;
+    start         = cycle;
+    fabric_budget = beats;
+    fabric_auto   = 1;
+    fabric_send   = 1;
+    while (fabric_budget > 0 || fabric_beats.size() > 0) begin
+      @(ticked);
+      if (cycle - start > limit) begin
+        fail($sformatf("traffic of %0d beats not sent in %0d cycles", beats, limit));
+        finish_run();
+      end
+    end
+    fabric_auto = 0;
+  endtask
+
+  task automatic send_cell(fabric_cell cell_buffer);
+    cell_buffer.add_idle();
+    queue_cell(cell_buffer);
+    fabric_send = 1;
+  endtask
+
+  task automatic send_idle_cell();
+    fabric_cell cell_buffer;
+    cell_buffer = new();
+    send_cell(cell_buffer);
+  endtask
+
+  // Uses up the fabric's credits on idle cells with the engine disabled
+  task automatic spend_credits();
+    disable_engine();
+    fabric_send = 1;
+    while (fabric_credits.size() > 0) begin
+      if (fabric_beats.size() == 0)
+        send_idle_cell();
+      @(ticked);
+    end
+    fabric_send = 0;
+  endtask
+
+  // Fragment of a directed cell, numbered from the context's running sequence
+  function automatic void fragment(fabric_cell cell_buffer, int c, bit first, bit last, int length,
+                                   bit bad_crc = 0, int skip = 0);
+    source.sequence_next[c] += 5'(skip);
+    cell_buffer.add_fragment(c, first, last, source.sequence_next[c], length, bad_crc);
+    source.sequence_next[c] += 5'd1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // End-of-phase checks
+  // ---------------------------------------------------------------------------
+  task automatic drain(string what);
+    wait_until_quiet(40000, what);
+    wait_status(STATUS_IDLE, 1'b1, 2000, what);
+  endtask
+
+  task automatic check_counters(string what);
+    logic [31:0] value;
+    string       names [COUNTERS];
+    names = '{"BEATS", "PIECES", "PACKETS", "DROPS", "CRC_ERRORS", "LENGTH_ERRORS",
+              "SEQUENCE_ERRORS", "TRUNCATIONS", "DISCARDS", "FRAMING_ERRORS"};
+    for (int i = 0; i < COUNTERS; i++) begin
+      register_read(REG_COUNTERS + 12'(4 * i), value);
+      if (value !== 32'(reference.counter[i]))
+        fail($sformatf("%s: %s reads %0d, expected %0d", what, names[i], value, reference.counter[i]));
+    end
+  endtask
+
+  // Pointers given and not yet used must sit in the FIFOs, apart from the few
+  // held in prefetch registers and return queues.
+  task automatic check_pointer_balance(string what);
+    logic [31:0] value;
+    int          slack;
+    longint      start;
+    start = cycle;
+    while (manager_owed[0] + manager_owed[1] + manager_owed[2] + manager_owed[3] > 0) begin
+      @(ticked);
+      if (cycle - start > 2000) begin
+        fail($sformatf("%s: buffer manager still owes pointers", what));
+        return;
+      end
+    end
+    wait_cycles(4);
+    register_read(REG_FREE_LEVEL, value);
+    for (int l = 0; l < 4; l++) begin
+      slack = ledger.fresh_count(l) - 2 * int'(value[8*l +: 6]);
+      if (value[8*l +: 6] > 32 || slack < -1 || slack > 8)
+        fail($sformatf("%s: lane %0d holds %0d FIFO entries for %0d unused pointers",
+                       what, l, value[8*l +: 6], ledger.fresh_count(l)));
+    end
+  endtask
+
+  // The consumer pauses and the fabric's credits settle, so that the register
+  // and the bench count the same credits.
+  task automatic check_levels(string what);
+    logic [31:0] value;
+    bit          withhold;
+    withhold          = consumer_withhold;
+    consumer_withhold = 1;
+    wait_cycles(16);
+    register_read(REG_QUEUE_LEVEL, value);
+    if (int'(value[8:0]) + int'(value[21:16]) != reference.records.size())
+      fail($sformatf("%s: queue %0d and staging %0d entries, %0d records pending",
+                     what, value[8:0], value[21:16], reference.records.size()));
+    register_read(REG_CREDITS, value);
+    if (int'(value[4:0]) != fabric_credits.size())
+      fail($sformatf("%s: CREDITS shows %0d fabric credits, fabric holds %0d",
+                     what, value[4:0], fabric_credits.size()));
+    if (int'(value[24:16]) != consumer_credits)
+      fail($sformatf("%s: CREDITS shows %0d completion credits, consumer granted %0d",
+                     what, value[24:16], consumer_credits));
+    consumer_withhold = withhold;
+  endtask
+
+  task automatic final_checks(string what);
+    drain(what);
+    check_counters(what);
+    check_levels(what);
+    check_pointer_balance(what);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // BIST through the register port
+  // ---------------------------------------------------------------------------
+  // The buffer manager holds its pushes during the march, apart from a short
+  // window in which it pushes pointers that the FIFOs must discard. It starts
+  // a new pool once done is read, with the credits that it still owes.
+  task automatic run_bist(bit probe_r4, bit hold_after, output int bist_cycles);
+    int          start_id;
+    int          polls [$];
+    int          id;
+    longint      start_edge;
+    longint      done_edge;
+    longint      began;
+    logic [31:0] value;
+    int          control_write;
+    int          control_read;
+    int          status_read;
+
+    credits_allowed = 0;
+    manager_hold    = 1;
+    start_id = register_issue(1'b1, REG_BIST_CONTROL, 32'd1);
+    register_wait(start_id);
+    start_edge = register_edge[start_id];
+    reference.clear();
+    began         = cycle;
+    done_edge     = -1;
+    control_write = 0;
+    control_read  = 0;
+    status_read   = 0;
+
+    // One status read every cycle, so that done is seen at its own edge
+    while (done_edge < 0) begin
+      if (cycle - began == 40) begin
+        status_read = register_issue(1'b0, REG_STATUS);
+        if (probe_r4) begin
+          control_write = register_issue(1'b1, REG_CONTROL, 32'd1);
+          control_read  = register_issue(1'b0, REG_CONTROL);
+          bist_beats    = 2;
+        end
+      end
+      if (cycle - began == 100) begin
+        manager_junk = 1;
+        manager_hold = 0;
+      end
+      if (cycle - began == 160)
+        manager_hold = 1;
+      polls.push_back(register_issue(1'b0, REG_BIST_STATUS));
+      @(ticked);
+      while (polls.size() > 0 && register_value.exists(polls[0])) begin
+        id = polls.pop_front();
+        if (register_value[id][BIST_DONE] === 1'b1) begin
+          done_edge = register_edge[id] - 1;
+          break;
+        end
+        if (cycle - began > 10 && register_value[id][BIST_RUNNING] !== 1'b1)
+          fail($sformatf("BIST_STATUS 0x%08h while the march runs", register_value[id]));
+      end
+      if (cycle - began > 25000) begin
+        fail("BIST did not finish in 25,000 cycles");
+        finish_run();
+      end
+    end
+    foreach (polls[i])
+      register_wait(polls[i]);
+    if (bist_beats != 0)
+      fail("beats on older credits were not sent during the march");
+
+    // New pool for the sweep that follows
+    ledger.restart(pool_size);
+    manager_junk = 0;
+    manager_hold = hold_after;
+
+    if (status_read != 0 && (register_value[status_read][STATUS_INIT_DONE] !== 1'b0 ||
+                             register_value[status_read][STATUS_BIST] !== 1'b1))
+      fail($sformatf("STATUS 0x%08h during BIST", register_value[status_read]));
+    if (probe_r4 && register_value[control_read][0] !== 1'b0)
+      fail("enable written during BIST was accepted");
+
+    register_expect(REG_BIST_STATUS, 32'h1, 32'hF, "BIST status after the march");
+    register_expect(REG_BIST_FAIL, 32'h0, 32'h3F_FFFF, "BIST fail map");
+    register_read(REG_BIST_CYCLES, value);
+    bist_cycles = int'(value);
+    if (int'(value) < int'(done_edge - start_edge) - 2 || int'(value) > int'(done_edge - start_edge) + 2)
+      fail($sformatf("BIST_CYCLES reads %0d, the bench counted %0d from start to done",
+                     value, done_edge - start_edge));
+    // March C- makes ten accesses per address, and the completion macros have 128.
+    if (value < 1280 || value >= 20000)
+      fail($sformatf("BIST took %0d cycles, outside 1,280 to 19,999", value));
+  endtask
+
+  // ===========================================================================
+  // Runs
+  // ===========================================================================
+  task automatic run_workload();
+    source.use_contexts(0, 64);
+    source.packet_min   = 64;
+    source.packet_max   = 1024;
+    source.idle_percent = 2;
+    fabric_delay        = 4;
+    manager_delay       = 2;
+    bring_up(1);
+    measuring = 1;
+    traffic(10240, 30000);
+    measuring = 0;
+    $display("FIGURE beats_per_cycle %0.4f", real'(accepted) / real'(last_accept - first_accept + 1));
+    final_checks("workload");
+    $display("FIGURE latency_cycles %0d", latency);
+    if (records_received < 500)
+      fail($sformatf("only %0d packets completed", records_received));
+  endtask
+
+  task automatic run_bist_test();
+    int          figure;
+    int          again;
+
+    // Review C3: BIST right after initialization while the manager still owes pointers
+    manager_gap = 6;
+    bring_up(0);
+    if (manager_owed[0] == 0)
+      fail("the buffer manager owed no pointers when BIST started");
+    run_bist(0, 0, figure);
+    $display("FIGURE bist_cycles %0d", figure);
+    wait_status(STATUS_INIT_DONE, 1'b1, 3000, "initialization after BIST");
+    manager_gap = 1;
+
+    // Traffic, then BIST with an enable write and two beats on older credits
+    source.use_contexts(0, 64);
+    source.packet_min = 64;
+    source.packet_max = 600;
+    enable_engine();
+    traffic(600, 6000);
+    fabric_send = 0;
+    wait_cycles(20);
+    if (fabric_credits.size() < 2)
+      fail("the fabric holds fewer than two credits before BIST");
+    drain("before BIST");
+    check_counters("before BIST");
+    disable_engine();
+    run_bist(1, 1, again);
+    $display("second BIST: %0d cycles", again);
+
+    // Review R4: the two beats count as discards and changed nothing else
+    register_expect(REG_COUNTERS + 12'(4 * DISCARDS), 32'(reference.counter[DISCARDS]), '1,
+                    "discards during BIST");
+
+    // Enable during the sweep is refused
+    register_write(REG_CONTROL, 32'd1);
+    register_expect(REG_CONTROL, 32'd0, 32'd1, "enable before the sweep ended");
+    register_expect(REG_STATUS, 32'd0, 32'd1, "initialization done before the sweep ended");
+    manager_hold = 0;
+    wait_status(STATUS_INIT_DONE, 1'b1, 3000, "initialization after BIST");
+
+    // Review R3: traffic again on the new pool
+    enable_engine();
+    fabric_send = 1;
+    traffic(800, 8000);
+    final_checks("after BIST");
+  endtask
+
+  task automatic run_same_context();
+    source.idle_percent = 4;
+    source.packet_min   = 1;
+    source.packet_max   = 400;
+    source.fragment_max = 40;
+    bring_up(1);
+
+    // Two contexts at full rate
+    source.use_contexts(9, 2);
+    traffic(800, 8000);
+
+    // One context with gaps of every length
+    source.use_contexts(17, 1);
+    fabric_pause_percent = 40;
+    traffic(600, 8000);
+
+    // Three contexts with credits answered late
+    source.use_contexts(30, 3);
+    source.fragment_max  = 120;
+    fabric_pause_percent = 10;
+    fabric_delay         = 3;
+    traffic(800, 8000);
+    final_checks("same context");
+  endtask
+
+  task automatic run_errors();
+    fabric_cell cell_buffer;
+    source.packet_min = 64;
+    source.packet_max = 400;
+    bring_up(1);
+    fabric_auto = 0;
+
+    // CRC errors: alone, in the first of three fragments, across beats
+    cell_buffer = new();
+    fragment(cell_buffer, 1, 1, 1, 40, 1);
+    fragment(cell_buffer, 2, 1, 0, 20, 1);
+    fragment(cell_buffer, 3, 1, 1, 100);
+    fragment(cell_buffer, 4, 1, 0, 8);
+    send_cell(cell_buffer);
+    cell_buffer = new();
+    fragment(cell_buffer, 2, 0, 0, 30);
+    fragment(cell_buffer, 2, 0, 1, 50);
+    fragment(cell_buffer, 4, 0, 0, 10, 0, 1);
+    fragment(cell_buffer, 4, 0, 1, 5);
+    fragment(cell_buffer, 5, 0, 1, 80, 0, 7);
+    send_cell(cell_buffer);
+    cell_buffer = new();
+    fragment(cell_buffer, 42, 1, 1, 200, 1);
+    send_cell(cell_buffer);
+
+    // Length 0, and a fragment that runs past the cell end
+    cell_buffer = new();
+    fragment(cell_buffer, 6, 1, 1, 20);
+    cell_buffer.add_raw_header(fragment_header(7, 1, 1, 0, 0));
+    fragment(cell_buffer, 7, 1, 1, 10);
+    send_cell(cell_buffer);
+    cell_buffer = new();
+    fragment(cell_buffer, 8, 1, 0, 200);
+    cell_buffer.add_raw_header(fragment_header(9, 1, 1, 0, 100));
+    send_cell(cell_buffer);
+
+    // Review R5: four open packets, then a beat of four first-and-last fragments
+    cell_buffer = new();
+    for (int c = 20; c < 24; c++)
+      fragment(cell_buffer, c, 1, 0, 8);
+    for (int c = 20; c < 24; c++)
+      fragment(cell_buffer, c, 1, 1, 5);
+    fragment(cell_buffer, 8, 0, 1, 60);
+    send_cell(cell_buffer);
+
+    // Review C1: a discarded cell held one packet's last and the next one's first fragment
+    cell_buffer = new();
+    fragment(cell_buffer, 40, 1, 0, 30);
+    fragment(cell_buffer, 40, 0, 0, 30);
+    send_cell(cell_buffer);
+    cell_buffer = new();
+    cell_buffer.add_raw_header(fragment_header(40, 0, 0, 0, 0));
+    fragment(cell_buffer, 40, 0, 1, 10);
+    fragment(cell_buffer, 40, 1, 0, 10);
+    send_cell(cell_buffer);
+    cell_buffer = new();
+    fragment(cell_buffer, 40, 0, 0, 10);
+    fragment(cell_buffer, 40, 0, 1, 10);
+    send_cell(cell_buffer);
+
+    // Truncation by a first fragment that is not last, then its own end
+    cell_buffer = new();
+    fragment(cell_buffer, 41, 1, 0, 20);
+    fragment(cell_buffer, 41, 1, 0, 30);
+    fragment(cell_buffer, 41, 0, 1, 10);
+    send_cell(cell_buffer);
+
+    // Idle chunks at the cell start, a beat boundary and the last chunk
+    cell_buffer = new();
+    send_cell(cell_buffer);
+    cell_buffer = new();
+    fragment(cell_buffer, 43, 1, 1, 56);
+    send_cell(cell_buffer);
+    cell_buffer = new();
+    fragment(cell_buffer, 44, 1, 1, 200);
+    fragment(cell_buffer, 44, 1, 1, 8);
+    fragment(cell_buffer, 45, 1, 1, 8);
+    send_cell(cell_buffer);
+    wait_until_quiet(4000, "directed cells");
+
+    // A beat without a credit, in the middle of a cell
+    cell_buffer = new();
+    fragment(cell_buffer, 46, 1, 0, 100);
+    fragment(cell_buffer, 46, 0, 1, 100);
+    send_cell(cell_buffer);
+    wait_cycles(1);
+    spend_credits();
+    uncredited_beats = 1;
+    wait_cycles(2);
+    enable_engine();
+    fabric_send = 1;
+    wait_until_quiet(4000, "beat without credit");
+
+    // fab_sop on the wrong beats: counted, and the cell is parsed by position
+    cell_buffer = new();
+    fragment(cell_buffer, 47, 1, 1, 200);
+    cell_buffer.add_idle();
+    queue_cell(cell_buffer);
+    fabric_sops[fabric_sops.size() - 4] = 1'b0;
+    fabric_sops[fabric_sops.size() - 2] = 1'b1;
+    wait_until_quiet(4000, "framing");
+
+    // Review R6: 16,400 bytes saturate the count, 16,383 bytes do not
+    for (int p = 0; p < 2; p++) begin
+      for (int f = 0; f < 66; f++) begin
+        cell_buffer = new();
+        fragment(cell_buffer, 50 + p, f == 0, 0, 248);
+        send_cell(cell_buffer);
+      end
+      cell_buffer = new();
+      fragment(cell_buffer, 50 + p, 0, 1, p == 0 ? 32 : 15);
+      send_cell(cell_buffer);
+      wait_until_quiet(4000, "long packet");
+    end
+
+    // Non-first fragment on a closed context, spanning two beats
+    cell_buffer = new();
+    fragment(cell_buffer, 12, 1, 1, 150);
+    fragment(cell_buffer, 13, 0, 0, 40);
+    send_cell(cell_buffer);
+    final_checks("errors");
+  endtask
+
+  task automatic run_credits_freeline();
+    source.use_contexts(0, 64);
+    source.packet_min = 64;
+    source.packet_max = 512;
+    manager_gap       = 12;
+    manager_delay     = 3;
+    bring_up(1);
+    monitor_address  = REG_FREE_LEVEL;
+    monitor_period   = 40;
+    monitor_free_min = 64;
+    traffic(320, 12000);
+    monitor_period = 0;
+    drain("slow buffer manager");
+    if (monitor_free_min != 0)
+      fail($sformatf("free-line FIFOs never ran empty (lowest level %0d)", monitor_free_min));
+    manager_gap = 1;
+    traffic(400, 4000);
+    final_checks("free-line credits");
+  endtask
+
+  task automatic run_credits_completion();
+    longint quiet;
+    int     beats_seen;
+    logic [31:0] value;
+
+    source.use_contexts(0, 64);
+    source.packet_min   = 1;
+    source.packet_max   = 60;
+    source.fragment_max = 60;
+    consumer_window     = 256;
+
+    // Consumer withholds until the queue and staging are full and credits stop
+    consumer_withhold   = 1;
+    bring_up(1);
+    monitor_address     = REG_QUEUE_LEVEL;
+    monitor_period      = 16;
+    monitor_queue_max   = 0;
+    monitor_staging_max = 0;
+    fabric_budget = 100000;
+    fabric_auto   = 1;
+    fabric_send   = 1;
+    quiet  = cycle;
+    beats_seen = reference.counter[BEATS];
+    while (cycle - quiet < 300) begin
+      @(ticked);
+      if (reference.counter[BEATS] != beats_seen) begin
+        beats_seen = reference.counter[BEATS];
+        quiet  = cycle;
+      end
+      if (cycle > 20000) begin
+        fail("fabric credits never stopped with the consumer withholding");
+        finish_run();
+      end
+    end
+    fabric_auto   = 0;
+    fabric_budget = 0;
+    monitor_period = 0;
+    wait_cycles(10);
+    register_read(REG_QUEUE_LEVEL, value);
+    if (value[8:0] < 200)
+      fail($sformatf("credits stopped with only %0d queue entries used", value[8:0]));
+    check_levels("completion queue full");
+    consumer_withhold = 0;
+    wait_until_quiet(8000, "queue drain");
+
+    // Review R1: one-chunk packets at full offered load
+    source.packet_min   = 1;
+    source.packet_max   = 8;
+    source.fragment_max = 8;
+    source.idle_percent = 0;
+    traffic(320, 8000);
+    drain("one-chunk packets");
+
+    // Review C4: credit limit 15 with one-chunk packets
+    set_credit_limit(15);
+    monitor_period = 16;
+    traffic(320, 8000);
+    monitor_period = 0;
+    $display("completion queue peak %0d, staging peak %0d", monitor_queue_max, monitor_staging_max);
+    final_checks("completion credits");
+  endtask
+
+  task automatic run_reset();
+    int probe;
+    source.use_contexts(0, 64);
+    source.packet_min = 64;
+    source.packet_max = 600;
+    bring_up(1);
+    set_credit_limit(12);
+
+    // Reset in mid-traffic
+    fabric_budget = 100000;
+    fabric_auto   = 1;
+    fabric_send   = 1;
+    wait_cycles(700);
+    fabric_auto   = 0;
+    consumer_withhold = 1;
+    reset_engine(10, 1, probe);
+
+    // Review R2: the read and the completion credit of the first cycle are served
+    register_wait(probe);
+    if (register_value[probe] !== 32'd8)
+      fail($sformatf("CREDIT_LIMIT read in the first cycle after reset gives 0x%08h, expected 8",
+                     register_value[probe]));
+    wait_status(STATUS_INIT_DONE, 1'b1, 3000, "initialization after reset");
+    check_counters("after reset");
+    check_levels("after reset");
+    consumer_withhold = 0;
+    enable_engine();
+    traffic(800, 8000);
+    final_checks("reset");
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    int          ids [$];
+    int          probe;
+    int          offset;
+    int          found;
+    logic [31:0] base;
+    fabric_cell  cell_buffer;
+
+    // Enable and BIST start refused while the sweep waits for pointers
+    manager_hold = 1;
+    reset_engine(8, 0, probe);
+    wait_cycles(12);
+    register_write(REG_CONTROL, 32'd1);
+    register_expect(REG_CONTROL, 32'd0, 32'd1, "enable before initialization");
+    register_write(REG_BIST_CONTROL, 32'd1);
+    register_expect(REG_BIST_STATUS, 32'h8, 32'hF, "BIST start before initialization");
+    register_expect(REG_STATUS, 32'd0, 32'd1, "initialization done while pointers are held");
+    manager_hold = 0;
+    wait_status(STATUS_INIT_DONE, 1'b1, 3000, "initialization");
+
+    // Back-to-back requests, read after write, unmapped and read-only addresses
+    ids.push_back(register_issue(1'b1, REG_CREDIT_LIMIT, 32'd3));
+    ids.push_back(register_issue(1'b0, REG_CREDIT_LIMIT));
+    ids.push_back(register_issue(1'b1, REG_CREDIT_LIMIT, 32'd11));
+    ids.push_back(register_issue(1'b0, REG_CREDIT_LIMIT));
+    ids.push_back(register_issue(1'b0, REG_ID));
+    ids.push_back(register_issue(1'b1, 12'h3F0, 32'hFFFF_FFFF));
+    ids.push_back(register_issue(1'b0, 12'h3F0));
+    ids.push_back(register_issue(1'b1, REG_ID, 32'h0));
+    ids.push_back(register_issue(1'b0, REG_ID));
+    ids.push_back(register_issue(1'b1, REG_CREDIT_LIMIT, 32'd8));
+    foreach (ids[i])
+      register_wait(ids[i]);
+    for (int i = 1; i < ids.size(); i++)
+      if (register_edge[ids[i]] != register_edge[ids[i-1]] + 1)
+        fail("back-to-back requests were not served on consecutive cycles");
+    if (register_value[ids[1]][3:0] !== 4'd3 || register_value[ids[3]][3:0] !== 4'd11)
+      fail("CREDIT_LIMIT read straight after its write returned the old value");
+    if (register_value[ids[4]] !== ID_VALUE || register_value[ids[8]] !== ID_VALUE)
+      fail("ID changed or read wrong");
+    if (register_value[ids[6]] !== 32'd0)
+      fail("unmapped address reads non-zero");
+
+    // Credit limit 0 grants nothing
+    set_credit_limit(0);
+    enable_engine();
+    wait_cycles(60);
+    if (fabric_credits.size() != 0)
+      fail("credits granted with a limit of 0");
+    set_credit_limit(8);
+    source.use_contexts(0, 16);
+    traffic(200, 4000);
+    drain("register traffic");
+
+    // BIST start while enabled is refused
+    register_write(REG_BIST_CONTROL, 32'd1);
+    register_expect(REG_BIST_STATUS, 32'h8, 32'hF, "BIST start while enabled");
+    register_expect(REG_STATUS, 32'd1, 32'd1, "initialization done after a refused BIST");
+
+    // BIST start while the completion queue is not drained is refused
+    source.use_contexts(32, 16);
+    source.packet_min   = 1;
+    source.packet_max   = 8;
+    source.fragment_max = 8;
+    consumer_withhold   = 1;
+    traffic(40, 4000);
+    wait_until_quiet(2000, "records held");
+    disable_engine();
+    if (reference.records.size() == 0)
+      fail("no records were left queued");
+    register_expect(REG_STATUS, 32'd0, 32'd2, "idle with records queued");
+    register_write(REG_BIST_CONTROL, 32'd1);
+    register_expect(REG_BIST_STATUS, 32'h8, 32'hF, "BIST start with records queued");
+    consumer_withhold   = 0;
+    source.packet_min   = 64;
+    source.packet_max   = 1024;
+    source.fragment_max = 248;
+    drain("records released");
+    check_counters("registers");
+
+    // Counter written in the cycle it counts. The bench first finds the edge
+    // at which a discarded beat reaches DISCARDS, with a read every cycle.
+    spend_credits();
+    base = 32'(reference.counter[DISCARDS]);
+    ids.delete();
+    for (int i = 0; i < 16; i++) begin
+      if (i == 2)
+        uncredited_beats = 1;
+      ids.push_back(register_issue(1'b0, REG_COUNTERS + 12'(4 * DISCARDS)));
+      @(ticked);
+    end
+    foreach (ids[i])
+      register_wait(ids[i]);
+    found = -1;
+    foreach (ids[i])
+      if (found < 0 && register_value[ids[i]] === base + 1)
+        found = i;
+    if (found < 0) begin
+      fail("a beat without credit never reached DISCARDS");
+    end else begin
+      offset = int'(register_edge[ids[found]] - 1 - (uncredited_sent + 1));
+      for (int shift = -1; shift <= 1; shift++) begin
+        if (offset - 1 + shift < 0)
+          continue;
+        for (int i = 0; i <= offset - 1 + shift; i++) begin
+          if (i == 0)
+            uncredited_beats = 1;
+          if (i == offset - 1 + shift)
+            void'(register_issue(1'b1, REG_COUNTERS + 12'(4 * DISCARDS), 32'h0000_1000));
+          @(ticked);
+        end
+        wait_cycles(8);
+        reference.counter[DISCARDS] = shift > 0 ? 32'h1000 : 32'h1001;
+        register_expect(REG_COUNTERS + 12'(4 * DISCARDS), 32'(reference.counter[DISCARDS]), '1,
+                        $sformatf("DISCARDS written %0d cycles from its increment", shift));
+      end
+    end
+
+    // Traffic after the counter writes
+    enable_engine();
+    fabric_send = 1;
+    traffic(200, 4000);
+    final_checks("registers");
+  endtask
+
+  task automatic run_drops();
+    source.use_contexts(0, 16);
+    source.packet_min    = 64;
+    source.packet_max    = 300;
+    source.stray_percent = 25;
+    pool_size            = 800;
+    bring_up(1);
+    traffic(3000, 12000);
+    final_checks("drops");
+  endtask
+
+  task automatic run_random();
+    source.use_contexts(0, 8);
+    source.packet_min             = 1;
+    source.packet_max             = 700;
+    source.fragment_max           = 120;
+    source.idle_percent           = 5;
+    source.stray_percent          = 5;
+    source.crc_error_percent      = 3;
+    source.sequence_error_percent = 3;
+    fabric_pause_percent          = 15;
+    fabric_delay                  = 2;
+    bring_up(1);
+    traffic(2000, 12000);
+    final_checks("random");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Model self-test: every generated fragment leaves the CRC residue
+  // ---------------------------------------------------------------------------
+  function automatic void self_test();
+    fabric_cell  cell_buffer;
+    logic [31:0] crc;
+    int          length;
+    for (int trial = 0; trial < 20; trial++) begin
+      cell_buffer   = new();
+      length = $urandom_range(248, 1);
+      cell_buffer.add_fragment(trial, 1, 1, trial, length, trial % 5 == 4);
+      crc = 32'hFFFF_FFFF;
+      for (int i = 0; i < 16 * fragment_chunks(length); i++)
+        crc = check_crc_byte(crc, cell_buffer.bytes[i]);
+      if ((crc == RESIDUE) != (trial % 5 != 4))
+        fail($sformatf("model self-test: CRC residue 0x%08h for a fragment of %0d bytes", crc, length));
+    end
+  endfunction
+
+  // ===========================================================================
+  // Main
+  // ===========================================================================
+  initial begin
+    cycle                = 0;
+    cycle_limit          = 60000;
+    failures             = 0;
+    latency              = -1;
+    reference            = new();
+    ledger               = new();
+    source               = new();
+    fabric_send          = 0;
+    fabric_auto          = 0;
+    fabric_budget        = 0;
+    fabric_delay         = 0;
+    fabric_pause_percent = 0;
+    uncredited_beats     = 0;
+    uncredited_sent      = -1;
+    bist_beats           = 0;
+    credits_allowed      = 0;
+    credit_limit         = 8;
+    credit_peak          = 0;
+    measuring            = 0;
+    first_accept         = -1;
+    last_accept          = -1;
+    accepted             = 0;
+    manager_delay        = 1;
+    manager_gap          = 1;
+    manager_hold         = 0;
+    manager_junk         = 0;
+    pool_size            = 4096;
+    pool_drained         = 0;
+    manager_peak         = 0;
+    consumer_credits     = 0;
+    consumer_window      = 32;
+    consumer_withhold    = 0;
+    records_received     = 0;
+    request_count        = 0;
+    monitor_address      = REG_ID;
+    monitor_period       = 0;
+    monitor_free_min     = 64;
+    monitor_queue_max    = 0;
+    monitor_staging_max  = 0;
+    reset_active         = 1;
+    reset_fall           = 0;
+    for (int l = 0; l < 4; l++) begin
+      manager_owed[l]      = 0;
+      manager_last_push[l] = -1000;
+    end
+
+    rst_n     = 1'b0;
+    fab_valid = 1'b0;
+    fab_sop   = 1'b0;
+    fab_data  = '0;
+    fl_valid  = '0;
+    fl_data   = '0;
+    reg_req   = 1'b0;
+    reg_we    = 1'b0;
+    reg_addr  = '0;
+    reg_wdata = '0;
+    cq_credit = 1'b0;
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    scan_in   = '0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    self_test();
+    @(ticked);
+
+    case (test_name)
+      "workload":           run_workload();
+      "bist":               run_bist_test();
+      "same_context":       run_same_context();
+      "errors":             run_errors();
+      "credits_freeline":   run_credits_freeline();
+      "credits_completion": run_credits_completion();
+      "reset":              run_reset();
+      "registers":          run_registers();
+      "drops":              run_drops();
+      "random":             run_random();
+      default:              fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
