@@ -36,33 +36,33 @@ with the cycle and a description of each mismatch.
 
 The models of the blocks around the engine are listed below.
 
-=================  ===========================================================
-Model              Behaviour
-=================  ===========================================================
-Fabric             Builds cells of four 64-byte beats from fragments of up to
-                   64 contexts on 16-byte boundaries, with the header and
-                   CRC-32 of the Vienne-ERE specification and a 5-bit
-                   sequence that runs on across packets. It sends a beat in
-                   every cycle in which it holds a credit, unless a run asks
-                   for random pauses. A credit can be used 0 to 4 cycles after
-                   its pulse (the response delay of the run).
-Buffer manager     Pushes one pointer pair per ``fl_valid`` pulse, only
-                   against ``fl_credit`` pulses, after a response delay and
-                   with a minimum gap per lane (slow refill). Pointers come
-                   from a pool of unique 23-bit line pointers that is
-                   initialized with the engine at every reset and after
-                   every BIST run. Lines return to the pool when their
-                   completion record has been checked.
-Packet memory      Stores every line write (data, byte range, next pointer)
-                   and rebuilds the payload of each completed packet by
-                   following the next pointers from its head.
-Completion         Grants ``cq_credit`` pulses up to a window of outstanding
-consumer           credits (32 by default, 256 where the queue is to fill),
-                   and can withhold them for a whole phase.
-Register driver    Issues ``reg_req`` pulses, back to back where a run asks
-                   for it, and requires ``reg_ack`` exactly three cycles
-                   after each request.
-=================  ===========================================================
+====================  ===========================================================
+Model                 Behaviour
+====================  ===========================================================
+Fabric                Builds cells of four 64-byte beats from fragments of up to
+                      64 contexts on 16-byte boundaries, with the header and
+                      CRC-32 of the Vienne-ERE specification and a 5-bit
+                      sequence that runs on across packets. It sends a beat in
+                      every cycle in which it holds a credit, unless a run asks
+                      for random pauses. A credit can be used 0 to 4 cycles after
+                      its pulse (the response delay of the run).
+Buffer manager        Pushes one pointer pair per ``fl_valid`` pulse, only
+                      against ``fl_credit`` pulses, after a response delay and
+                      with a minimum gap per lane (slow refill). Pointers come
+                      from a pool of unique 23-bit line pointers that is
+                      initialized with the engine at every reset and after
+                      every BIST run. Lines return to the pool when their
+                      completion record has been checked.
+Packet memory         Stores every line write (data, byte range, next pointer)
+                      and rebuilds the payload of each completed packet by
+                      following the next pointers from its head.
+Completion consumer   Grants ``cq_credit`` pulses up to a window of outstanding
+                      credits (32 by default, 256 where the queue is to fill),
+                      and can withhold them for a whole phase.
+Register driver       Issues ``reg_req`` pulses, back to back where a run asks
+                      for it, and requires ``reg_ack`` exactly three cycles
+                      after each request.
+====================  ===========================================================
 
 3. Reference model
 ==================
@@ -153,7 +153,8 @@ Run                     Stimulus and checks                                     
                         two beats on older credits during the march (no line write,
                         no fail bit, ``DISCARDS`` up by 2). Enable during the sweep
                         is refused. Traffic again on the new pool, with sequence
-                        numbers that run on.
+                        numbers that run on. Packets left open at BIST are
+                        abandoned, so their later fragments are dropped.
 ``same_context``        Two contexts at full rate, one context with random gaps,     none
                         three contexts with late credits. Fragments of up to 40
                         and 120 bytes, so pieces of one context meet within a beat
@@ -188,7 +189,7 @@ Run                     Stimulus and checks                                     
 ``drops``               3,000 beats with a quarter of the fragments non-first on     C2
                         closed contexts, with a pool of 800 lines, so that one
                         lost pointer per drop would empty it.
-``random``              2,000 beats over eight contexts with random CRC and          none
+``random``              4,000 beats over eight contexts with random CRC and          none
                         sequence errors, stray fragments, idle chunks, pauses and
                         late credits.
 ======================  ===========================================================  ==========
@@ -231,7 +232,39 @@ The bench is built and run on the RTL as follows, from the repository root.
        tb/ere_fabric.sv tb/ere_ledger.sv tb/ere_reference.sv tb/vienne_ere_tb.sv
    obj_dir/Vvienne_ere_tb +test=workload
 
-8. Not covered
+8. Results on the RTL
+=====================
+
+The runs were built from the RTL with Verilator 5.046 and run at the default
+period of 0.909 ns. The results are listed below. The wall times are those of
+the simulation alone, without the build.
+
+======================  =======  ========  ==========  ======
+Run                     Cycles   Beats     Records     Result
+======================  =======  ========  ==========  ======
+``workload``            10,379   10,240    988         pass
+``bist``                4,338    1,400     156         pass
+``same_context``        2,821    2,200     383         pass
+``errors``              797      608       23          pass
+``credits_freeline``    2,397    720       108         pass
+``credits_completion``  2,584    876       1,815       pass
+``reset``               1,757    800       210         pass
+``registers``           933      448       123         pass
+``drops``               3,137    3,000     707         pass
+``random``              4,836    4,000     489         pass
+======================  =======  ========  ==========  ======
+
+All ten runs together take about 1.2 s. The figures were ``beats_per_cycle``
+1.0, ``latency_cycles`` 5 and ``bist_cycles`` 1,286. In the
+``credits_completion`` run the queue reached 253 entries, staging 19 entries
+and the fabric credits 15. Every run also passed with eight other seeds.
+
+The checks were seen to fail on faulty designs. Eight single-operator changes
+in copies of the parser, CRC checker, context update, credit and register units
+were each reported as ``BENCH FAIL`` by several runs. Two more, in the
+free-line unit, stopped the simulation through the RTL's own assertions.
+
+9. Not covered
 ==============
 
 The bench cannot inject a macro fault, so a BIST fail bit is only checked to

@@ -51,7 +51,10 @@ export SETUP_SLACK_MARGIN = 0
 # -----------------------------------------------------------------------------
 # DIE_AREA and CORE_AREA come from the synthesized area (flow/outline.tcl)
 # until the outline is frozen.
+# Taps and end caps take about 0.7% of the core at the 25 um tap distance,
+# so the outline leaves room for them.
 export UTILIZATION_TARGET  = 53
+export TAP_SHARE_PCT       = 0.7
 export OUTLINE_ASPECT      = 1.25
 export CORE_MARGIN_UM      = 1.08
 export KEEPOUT_WIDTH       = 20

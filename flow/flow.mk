@@ -14,7 +14,7 @@ FLOW_CONFIG  := $(FLOW_PROJECT)/flow/config.mk
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 FLOW_CORES    := 8
 
-# Sources for a trial netlist may be given as RTL_FILES=...; default: rtl/.
+# The package comes first, then every other source in rtl/.
 RTL_FILES ?= $(FLOW_PROJECT)/rtl/ere_pkg.sv \
              $(filter-out %/ere_pkg.sv,$(sort $(wildcard $(FLOW_PROJECT)/rtl/*.sv)))
 
@@ -84,15 +84,16 @@ $(FLOW_STAMPS)/place-$(PLACE_HASH): $(FLOW_STAMPS)/floorplan-$(FLOORPLAN_HASH)
 # -----------------------------------------------------------------------------
 # Checks on the placed database
 # -----------------------------------------------------------------------------
-# Each sign-off mode's SDC is read alone. Any warning after read_sdc (a name
-# that matches nothing, an unconstrained endpoint) fails the target.
+# Each sign-off mode's SDC is read alone on the placed database. A warning
+# while it is read (a name that matches nothing) or a check_setup finding (an
+# unconstrained endpoint) fails the target.
 FLOW_MODES = func bist shift
 
 $(FLOW_STAMPS)/modes-$(MODES_HASH): $(FLOW_STAMPS)/place-$(PLACE_HASH)
 	for mode in $(FLOW_MODES); do \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/mode_check.tcl RUN_LOG_NAME_STEM=3_mode_$$mode \
 	    CHECK_MODE=$$mode > /dev/null || exit 1; \
-	  if sed -n '/^MODE_CHECK .* read_sdc$$/,$$p' $(FLOW_LOGS)/3_mode_$$mode.log | grep -E -i "warning|error"; then \
+	  if sed -n '/^MODE_CHECK .* read_sdc$$/,/^MODE_CHECK .* sdc done$$/p' $(FLOW_LOGS)/3_mode_$$mode.log | grep -E -i "warning|error"; then \
 	    echo "$$mode: the SDC does not read clean"; exit 1; \
 	  fi; \
 	  grep "^MODE_CHECK .* WNS" $(FLOW_LOGS)/3_mode_$$mode.log; \

@@ -14,9 +14,10 @@ set keepout_x [expr {double([$keepout xMin]) / $dbu}]
 
 set halo    $::env(MACRO_HALO)
 set channel $::env(MACRO_CHANNEL)
-set rows    $::env(MIN_ROW_WIDTH)
-set site 0.054
-set row  0.270
+set min_row $::env(MIN_ROW_WIDTH)
+set row_site [[lindex [$block getRows] 0] getSite]
+set site [expr {double([$row_site getWidth]) / $dbu}]
+set row  [expr {double([$row_site getHeight]) / $dbu}]
 
 # -----------------------------------------------------------------------------
 # Macros by group, from the hierarchy names
@@ -60,8 +61,8 @@ set queue_height   [expr {double([[$completion(0) getMaster] getHeight]) / $dbu}
 # -----------------------------------------------------------------------------
 # Pins face west to the staging logic. The stack stands back from the east
 # edge by one full row width, so east-edge pins keep M4 as well as M6.
-set queue_x [snap [expr {$core_right - $halo - $rows - $queue_width}] $core_x $site]
-if {$queue_x + $queue_width + $halo + $rows > $core_right} {
+set queue_x [snap [expr {$core_right - $halo - $min_row - $queue_width}] $core_x $site]
+if {$queue_x + $queue_width + $halo + $min_row > $core_right} {
     set queue_x [expr {$queue_x - $site}]
 }
 set y $core_y
@@ -81,10 +82,10 @@ set column_pitch_back [snap [expr {$context_width + 2 * $halo}] 0 $site]
 set array_width [expr {2 * $column_pitch_pair + $column_pitch_back + $context_width}]
 
 set array_x [expr {$core_x + ($core_right - $core_x - $array_width) / 2}]
-set array_x [expr {min($array_x, $keepout_x - $halo - $rows - $array_width)}]
-set array_x [expr {min($array_x, $queue_x - 2 * $halo - $rows - $array_width)}]
+set array_x [expr {min($array_x, $keepout_x - $halo - $min_row - $array_width)}]
+set array_x [expr {min($array_x, $queue_x - 2 * $halo - $min_row - $array_width)}]
 set array_x [expr {$core_x + floor(($array_x - $core_x) / $site) * $site}]
-if {$array_x - $core_x - $halo < $rows} {
+if {$array_x - $core_x - $halo < $min_row} {
     error "core too narrow for the context array: [format %.2f [expr {$array_x - $core_x}]] um west of it"
 }
 
@@ -104,7 +105,7 @@ set array_pitch [snap [expr {$context_height + 2 * $halo}] 0 $row]
 set array_top [expr {$core_y + floor(($fifo_y - 2 * $halo - $core_y) / $row) * $row}]
 set array_y [expr {$array_top - 3 * $array_pitch - $context_height}]
 set array_y [expr {$core_y + floor(($array_y - $core_y) / $row) * $row}]
-if {$array_y - $core_y - $halo < $rows} {
+if {$array_y - $core_y - $halo < $min_row} {
     error "core too short for the context array: [format %.2f [expr {$array_y - $core_y}]] um south of it"
 }
 

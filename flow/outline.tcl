@@ -31,24 +31,32 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 # Core at the starting utilization, die at the outline's aspect ratio
 # -----------------------------------------------------------------------------
-# The die is H = aspect * W and the core is inset by the margin on every
-# side: (W - 2m)(aspect W - 2m) = core area, solved for W.
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(UTILIZATION_TARGET)}]
+# Taps and end caps come later and take a share of the core of their own, so
+# the core is sized for the cells at the target less that share. The die is
+# H = aspect * W and the core is inset by the margin on every side:
+# (W - 2m)(aspect W - 2m) = core area, solved for W.
+set target [expr {$::env(UTILIZATION_TARGET) - $::env(TAP_SHARE_PCT)}]
+set core_area [expr {($cell_area + $macro_area) * 100.0 / $target}]
 set aspect $::env(OUTLINE_ASPECT)
 set margin $::env(CORE_MARGIN_UM)
 set b [expr {-2.0 * $margin * (1.0 + $aspect)}]
 set c [expr {4.0 * $margin * $margin - $core_area}]
 set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
 
-set site_width 0.054
-set row_height 0.270
+foreach lib [[ord::get_db] getLibs] {
+    if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} {
+        set row_site [$lib findSite $::env(PLACE_SITE)]
+    }
+}
+set site_width [expr {double([$row_site getWidth]) / $dbu}]
+set row_height [expr {double([$row_site getHeight]) / $dbu}]
 set core_width  [expr {ceil(($die_width - 2 * $margin) / $site_width) * $site_width}]
 set core_height [expr {ceil(($aspect * $die_width - 2 * $margin) / $row_height) * $row_height}]
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 
 puts [format "flops %d, cells with scan flops %.1f um2, macros %.1f um2" $flops $cell_area $macro_area]
-puts [format "core %.3f x %.3f um, die %.3f x %.3f um, aspect %.3f, utilization %.2f%%" \
+puts [format "core %.3f x %.3f um, die %.3f x %.3f um, aspect %.3f, utilization %.2f%% before taps" \
     $core_width $core_height $die_width $die_height [expr {$die_height / $die_width}] \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 

@@ -17,16 +17,16 @@ const
   RECORDS_PER_BEAT: 2;
   DRAIN:            1;
 
-  -- Losses of MODULUS or more fragments in a row are kept out. Set false to
-  -- reproduce the trace of two lost cells.
-  LOSS_BOUND: true;
+  -- Cells lost in a row to length errors, with no fragment of the context
+  -- delivered between them. Two reproduce the joined-packet trace.
+  LOST_CELLS_MAX: 1;
 
   -- True restores the plan before C3: after BIST the engine returns a full
   -- set of free-line credits, whatever the manager still holds.
   FULL_CREDIT_RESTART: false;
 
   -- Slack term of the staging rule (2 at full size, RECORDS_PER_BEAT - DRAIN
-  -- here). Set to 0 to reproduce the staging overflow.
+  -- here). Set to 0, with STAGING_DEPTH 2, to reproduce the staging overflow.
   STAGING_SLACK: 1;
 
 type
@@ -83,7 +83,7 @@ var
   wire_beat:      beat_t;
   fabric_open:    boolean;
   fabric_seq:     sequence_t;
-  lost_run:       0..MODULUS;
+  lost_run:       0..LOST_CELLS_MAX + 1;
 
   -- engine
   mode:           mode_t;
@@ -197,7 +197,7 @@ begin
   assert records < RECORDS_PER_BEAT "second record for one piece";
   flagged := truncated | context.crc_error | context.length_error | context.sequence_error;
   if !flagged then
-    assert !context.joined "joined packets posted unflagged";
+    assert !context.joined "packet with lost or joined fragments posted unflagged";
   endif;
   assert owner[context.head] = Packet "record head not a line of the packet";
   assert context.count = CountOwned(Packet) "record count differs from lines written";
@@ -218,7 +218,7 @@ begin
   context.joined := false;
 end;
 
-procedure Open(lane: lane_t; f: fragment_t);
+procedure Open(lane: lane_t);
 begin
   context.open := true;
   context.head := context.next;
@@ -238,10 +238,10 @@ begin
     if context.open then
       Post(true, records);
       if !f.last then
-        Open(lane, f);
+        Open(lane);
       endif;
     else
-      Open(lane, f);
+      Open(lane);
       if f.crc_bad then
         context.crc_error := true;
       endif;
@@ -269,6 +269,27 @@ begin
   endif;
   assert records <= before + 1 "more than one record for a piece";
   lost_unseen := false;
+end;
+
+-- The manager answers a credit in the next cycle while its pool has a line,
+-- and holds its credits while software has it halted.
+procedure ManagerCycle();
+var found: boolean;
+begin
+  for l: lane_t do
+    if manager_credits[l] > 0 & software != Halted & software != Testing then
+      found := false;
+      for p: line_t do
+        if !found & owner[p] = Pool then
+          found := true;
+          owner[p] := Push;
+          owner_lane[p] := l;
+          Append(push_wire[l], p);
+          manager_credits[l] := manager_credits[l] - 1;
+        endif;
+      end;
+    endif;
+  end;
 end;
 
 -- =============================================================================
@@ -411,6 +432,8 @@ begin
     context.next := fresh;
     mode := Run;
   endif;
+
+  ManagerCycle();
 end;
 
 -- =============================================================================
@@ -427,7 +450,7 @@ ruleset a: 1..8; b: 0..8 do
     beat:  beat_t;
     k:     0..7;
     lost:  boolean;
-    run:   0..MODULUS;
+    run:   0..LOST_CELLS_MAX + 1;
     legal: boolean;
     seq:   sequence_t;
     open:  boolean;
@@ -453,16 +476,18 @@ ruleset a: 1..8; b: 0..8 do
         beat[l].sequence := seq;
 
         -- a length error discards the rest of the cell
-        lost := lost | (k / 4) % 2 = 1;
-        beat[l].lost := lost;
-        if !lost then
+        if !lost & (k / 4) % 2 = 1 then
+          lost := true;
+          if run <= LOST_CELLS_MAX then
+            run := run + 1;
+          endif;
+          if run > LOST_CELLS_MAX then
+            legal := false;
+          endif;
+        elsif !lost then
           run := 0;
-        elsif run < MODULUS then
-          run := run + 1;
         endif;
-        if LOSS_BOUND & run >= MODULUS then
-          legal := false;
-        endif;
+        beat[l].lost := lost;
 
         seq := (seq + 1) % MODULUS;
         open := !beat[l].last;
@@ -477,29 +502,6 @@ ruleset a: 1..8; b: 0..8 do
       wire_beat := beat;
       fabric_credits := fabric_credits - 1;
     endif;
-  end;
-end;
-
--- =============================================================================
--- Buffer manager
--- =============================================================================
-
-ruleset l: lane_t do
-  rule "manager pushes"
-    manager_credits[l] > 0 & software != Halted & software != Testing & CountOwned(Pool) > 0
-  ==>
-  var found: boolean;
-  begin
-    found := false;
-    for p: line_t do
-      if !found & owner[p] = Pool then
-        found := true;
-        owner[p] := Push;
-        owner_lane[p] := l;
-        Append(push_wire[l], p);
-      endif;
-    end;
-    manager_credits[l] := manager_credits[l] - 1;
   end;
 end;
 

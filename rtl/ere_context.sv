@@ -48,10 +48,9 @@ module ere_context
     logic                     sequence_error;
   } state_t;
 
-  // S3 copy of the state; head and next pointer are rebuilt from the line
-  // requests after S3
+  // Flags and sequence of the S3 state; head, next pointer and count are
+  // resolved after S3 from lane selects
   typedef struct packed {
-    logic [COUNT_BITS-1:0]    count;
     logic [SEQUENCE_BITS-1:0] expected;
     logic                     open;
     logic                     crc_error;
@@ -115,7 +114,7 @@ module ere_context
   logic          [LANES-1:0][POINTER_BITS-1:0] s2_fresh;
   table_entry_t  [LANES-1:0]                   s2_entry;
   logic          [LANES-1:0][SOURCES-1:0]      s2_select;
-  logic          [LANES-1:0][LANES-1:0]        s2_same;
+  logic          [LANES-1:0][LANES-1:0]        s2_earlier;
   logic          [LANES-1:0]                   s2_restart;
   logic          [LANES-1:0][SUM_BITS-1:0]     s2_sum;
   logic          [LANES-1:0]                   s2_writer;
@@ -123,12 +122,17 @@ module ere_context
   logic          [LANES-1:0]                   s3_write;
   logic          [LANES-1:0][CONTEXT_BITS-1:0] s3_context;
   held_t         [LANES-1:0]                   s3_held;
+  logic          [LANES-1:0]                   s3_written;
+  logic          [LANES-1:0][POINTER_BITS-1:0] s3_fresh;
+  logic          [LANES-1:0][LANES-1:0]        s3_prior;
+  logic          [LANES-1:0][POINTER_BITS-1:0] s3_next_base;
+  logic          [LANES-1:0][COUNT_BITS-1:0]   s3_count_base;
+  logic          [LANES-1:0][COUNT_BITS-1:0]   s3_total;
   logic          [LANES-1:0][POINTER_BITS-1:0] s3_head_base;
   logic          [LANES-1:0][LANES-1:0]        s3_head_select;
   logic          [LANES-1:0][LANES-1:0]        s3_record_select;
-  state_t        [LANES-1:0]                   s3_state;
-  line_request_t [LANES-1:0]                   s3_line;
   logic          [LANES-1:0]                   s3_took;
+  state_t        [LANES-1:0]                   s3_state;
 
   state_t        [LANES-1:0]                   s4_state;
 
@@ -300,7 +304,7 @@ module ere_context
     s2_fresh    <= fresh_pointer;
     s2_entry    <= entry;
     s2_select   <= select;
-    s2_same     <= earlier;
+    s2_earlier     <= earlier;
     s2_restart  <= restart;
     s2_sum      <= sum;
   end
@@ -335,14 +339,13 @@ module ere_context
   // ---------------------------------------------------------------------------
   // L3: piece rules
   // ---------------------------------------------------------------------------
-  // Lanes of one beat on one context are in piece order. A value that a lane
-  // hands on (next pointer, count, head, expected sequence) is taken from the
-  // latest earlier lane that set it, with all selects formed side by side, so
-  // only the open, CRC and sequence flags ripple from lane to lane. The head
-  // pointer is left as a lane select and resolved from the S3 line requests,
-  // to keep it off the loop. The count takes one add per lane from the entry
-  // state and the segment sum: a saturation earlier in the segment always
-  // carries here too.
+  // Lanes of one beat on one context are in piece order. A lane takes the next
+  // pointer, count, head and expected sequence from the latest earlier lane
+  // of its context that set them, and only the open, CRC and sequence flags
+  // ripple from lane to lane. Next pointer, count and head leave L3 as lane
+  // selects and are resolved after S3, to keep them off the loop. The count
+  // takes one add per lane from the entry state and the segment sum: a
+  // saturation earlier in the segment always carries here too.
   function automatic logic [LANES-1:0] latest(input logic [LANES-1:0] candidates);
     latest = '0;
     for (int j = 0; j < LANES; j++) begin
@@ -353,49 +356,41 @@ module ere_context
     end
   endfunction
 
-  held_t         [LANES-1:0] held;
-  logic          [LANES-1:0][LANES-1:0] head_select;
-  logic          [LANES-1:0][LANES-1:0] record_select;
-  line_request_t [LANES-1:0] line;
-  record_t       [LANES-1:0] record;
-  logic          [LANES-1:0] record_post;
-  lane_events_t  [LANES-1:0] event_set;
+  held_t        [LANES-1:0]                 held;
+  logic         [LANES-1:0][LANES-1:0]      previous;
+  logic         [LANES-1:0]                 truncate;
+  logic         [LANES-1:0]                 written;
+  logic         [LANES-1:0][COUNT_BITS-1:0] total;
+  logic         [LANES-1:0][LANES-1:0]      prior;
+  logic         [LANES-1:0][LANES-1:0]      head_select;
+  logic         [LANES-1:0][LANES-1:0]      record_select;
+  logic         [LANES-1:0]                 record_post;
+  lane_events_t [LANES-1:0]                 event_set;
 
   always_comb begin
     logic [LANES-1:0]                    opening;
     logic [LANES-1:0]                    head_set;
     logic [LANES-1:0]                    sequence_set;
-    logic [LANES-1:0]                    written;
     logic [LANES-1:0]                    carry;
     logic [LANES-1:0]                    open_out;
     logic [LANES-1:0]                    crc_out;
     logic [LANES-1:0]                    sequence_out;
-    logic [LANES-1:0]                    length_out;
-    logic [LANES-1:0][COUNT_BITS-1:0]    total;
-    logic [LANES-1:0][POINTER_BITS-1:0]  next_in;
     logic [LANES-1:0][SEQUENCE_BITS-1:0] sequence_next;
 
     open_out     = '0;
     crc_out      = '0;
     sequence_out = '0;
-    length_out   = '0;
 
     for (int r = 0; r < LANES; r++) begin
-      piece_t                   d;
-      logic [LANES-1:0]         previous;
-      logic [LANES-1:0]         write_select;
       logic [LANES-1:0]         head_before;
       logic [LANES-1:0]         sequence_select;
       logic                     open_in;
       logic                     crc_in;
       logic                     sequence_in;
-      logic                     length_in;
-      logic [COUNT_BITS-1:0]    count_in;
       logic [SEQUENCE_BITS-1:0] expected_in;
       logic [COUNT_BITS-1:0]    count_base;
       logic                     length_base;
       logic                     carry_low;
-      logic                     truncate;
       logic                     first_drop;
       logic                     orphan;
       logic                     accepted;
@@ -405,8 +400,6 @@ module ere_context
       logic                     complete;
       logic                     saturation;
 
-      d = s2_lane[r];
-
       // count and length rule
       count_base  = s2_restart[r] ? '0 : base[r].count;
       length_base = !s2_restart[r] & base[r].length_error;
@@ -415,98 +408,67 @@ module ere_context
       carry[r] = carry_low & (&count_base[COUNT_BITS-1:SUM_BITS]);
 
       // flags entering the lane
-      previous    = latest(s2_same[r]);
+      previous[r] = latest(s2_earlier[r]);
       open_in     = base[r].open;
       crc_in      = base[r].crc_error;
       sequence_in = base[r].sequence_error;
-      length_in   = base[r].length_error;
       for (int j = 0; j < r; j++) begin
-        if (previous[j]) begin
+        if (previous[r][j]) begin
           open_in     = open_out[j];
           crc_in      = crc_out[j];
           sequence_in = sequence_out[j];
-          length_in   = length_out[j];
         end
       end
 
       // fragment rules
-      opening[r]       = d.valid & d.start & d.first;
-      truncate         = opening[r] & open_in;
-      first_drop       = truncate & d.last;
-      orphan           = d.valid & d.start & !d.first & !open_in;
-      accepted         = opening[r] ? !first_drop : (d.valid & open_in);
-      sequence_check   = d.valid & d.start & !d.first & open_in;
+      opening[r]       = s2_lane[r].valid & s2_lane[r].start & s2_lane[r].first;
+      truncate[r]      = opening[r] & open_in;
+      first_drop       = truncate[r] & s2_lane[r].last;
+      orphan           = s2_lane[r].valid & s2_lane[r].start & !s2_lane[r].first & !open_in;
+      accepted         = opening[r] ? !first_drop : (s2_lane[r].valid & open_in);
+      sequence_check   = s2_lane[r].valid & s2_lane[r].start & !s2_lane[r].first & open_in;
       head_set[r]      = opening[r] & accepted;
       sequence_set[r]  = opening[r] | sequence_check;
-      sequence_next[r] = d.sequence_id + 1'b1;
-      crc_bad          = d.valid & d.stop & !crc_ok[r];
-      complete         = accepted & d.stop & d.last;
-      written[r]       = accepted & d.has_payload & !length_base & !carry[r];
-      saturation       = accepted & d.has_payload & !length_base & carry[r] & !(|(previous & carry));
+      sequence_next[r] = s2_lane[r].sequence_id + 1'b1;
+      crc_bad          = s2_lane[r].valid & s2_lane[r].stop & !crc_ok[r];
+      complete         = accepted & s2_lane[r].stop & s2_lane[r].last;
+      written[r]       = accepted & s2_lane[r].has_payload & !length_base & !carry[r];
+      saturation       = accepted & s2_lane[r].has_payload & !length_base & carry[r] & !(|(previous[r] & carry));
 
-      // values entering the lane
-      write_select    = latest(s2_same[r] & written);
-      head_before     = latest(s2_same[r] & head_set);
-      sequence_select = latest(s2_same[r] & sequence_set);
-      next_in[r]  = (|write_select) ? '0 : base[r].next;
-      count_in    = (|write_select) ? '0 : base[r].count;
+      // lane selects
+      prior[r]         = latest(s2_earlier[r] & written);
+      head_before      = latest(s2_earlier[r] & head_set);
+      sequence_select  = latest(s2_earlier[r] & sequence_set);
+      head_select[r]   = head_set[r] ? LANES'(1 << r) : head_before;
+      record_select[r] = truncate[r] ? head_before : head_select[r];
+
+      // sequence check
       expected_in = (|sequence_select) ? '0 : base[r].expected;
       for (int j = 0; j < r; j++) begin
-        next_in[r]  = next_in[r] | ({POINTER_BITS{write_select[j]}} & s2_fresh[j]);
-        count_in    = count_in | ({COUNT_BITS{write_select[j]}} & total[j]);
         expected_in = expected_in | ({SEQUENCE_BITS{sequence_select[j]}} & sequence_next[j]);
       end
-      sequence_event = sequence_check & (d.sequence_id != expected_in);
+      sequence_event = sequence_check & (s2_lane[r].sequence_id != expected_in);
 
       // state leaving the lane
-      open_out[r]     = accepted & !(d.stop & d.last);
+      open_out[r]     = accepted & !(s2_lane[r].stop & s2_lane[r].last);
       crc_out[r]      = (!opening[r] & crc_in) | (accepted & crc_bad);
       sequence_out[r] = (!opening[r] & sequence_in) | sequence_event;
-      length_out[r]   = length_base | carry[r];
 
-      head_select[r]         = head_set[r] ? LANES'(1 << r) : head_before;
-      record_select[r]       = truncate ? head_before : head_select[r];
-      held[r].count          = written[r] ? total[r] : (opening[r] ? '0 : count_in);
       held[r].expected       = sequence_set[r] ? sequence_next[r] : expected_in;
       held[r].open           = open_out[r];
       held[r].crc_error      = crc_out[r];
-      held[r].length_error   = length_out[r];
+      held[r].length_error   = length_base | carry[r];
       held[r].sequence_error = sequence_out[r];
 
-      // line request
-      line[r].valid      = written[r];
-      line[r].line       = next_in[r];
-      line[r].next       = s2_fresh[r];
-      line[r].byte_first = d.byte_first;
-      line[r].byte_last  = d.byte_last;
-
-      // record: the open packet on truncation, else this packet on completion
-      record_post[r]       = truncate | complete;
-      record[r].reserved   = '0;
-      record[r].head       = '0;
-      record[r].context_id = d.context_id;
-      if (truncate) begin
-        record[r].truncated      = 1'b1;
-        record[r].sequence_error = sequence_in;
-        record[r].length_error   = length_in;
-        record[r].crc_error      = crc_in;
-        record[r].count          = count_in;
-      end
-      else begin
-        record[r].truncated      = 1'b0;
-        record[r].sequence_error = held[r].sequence_error;
-        record[r].length_error   = held[r].length_error;
-        record[r].crc_error      = held[r].crc_error;
-        record[r].count          = held[r].count;
-      end
+      record_post[r] = truncate[r] | complete;
 
       // events
-      event_set[r].piece          = d.valid;
+      event_set[r].piece          = s2_lane[r].valid;
       event_set[r].packet         = record_post[r];
       event_set[r].drop           = first_drop | orphan;
       event_set[r].crc_error      = crc_bad;
       event_set[r].sequence_error = sequence_event;
-      event_set[r].truncation     = truncate;
+      event_set[r].truncation     = truncate[r];
       event_set[r].saturation     = saturation;
     end
   end
@@ -516,22 +478,26 @@ module ere_context
   // ---------------------------------------------------------------------------
   // A sweep step loads the S3 registers like a writing lane, so the sweep uses
   // the normal write path and a following beat can bypass from it.
-  lane_events_t [LANES-1:0] s3_events;
-  record_t      [LANES-1:0] s3_record;
-  logic         [LANES-1:0] s3_record_valid;
+  lane_events_t [LANES-1:0]                 s3_events;
+  logic         [LANES-1:0]                 s3_record_valid;
+  logic         [LANES-1:0]                 s3_truncate;
+  logic         [LANES-1:0][LANES-1:0]      s3_previous;
+  logic         [LANES-1:0][2:0]            s3_entry_flags;
+  logic         [LANES-1:0][BYTE_BITS-1:0]  s3_byte_first;
+  logic         [LANES-1:0][BYTE_BITS-1:0]  s3_byte_last;
 
   always_ff @(posedge clk) begin
     for (int w = 0; w < LANES; w++) begin
       if (reset) begin
         s3_write[w]        <= 1'b0;
-        s3_line[w].valid   <= 1'b0;
+        s3_written[w]      <= 1'b0;
         s3_took[w]         <= 1'b0;
         s3_record_valid[w] <= 1'b0;
         s3_events[w]       <= '0;
       end
       else begin
         s3_write[w]        <= s2_writer[w] | sweep_step;
-        s3_line[w].valid   <= line[w].valid;
+        s3_written[w]      <= written[w];
         s3_took[w]         <= s2_lane[w].valid & s2_lane[w].has_payload;
         s3_record_valid[w] <= record_post[w];
         s3_events[w]       <= event_set[w];
@@ -541,24 +507,30 @@ module ere_context
 
   always_ff @(posedge clk) begin
     for (int w = 0; w < LANES; w++) begin
-      s3_line[w].next       <= s2_fresh[w];
-      s3_line[w].byte_first <= line[w].byte_first;
-      s3_line[w].byte_last  <= line[w].byte_last;
-      s3_record[w]          <= record[w];
-      s3_record_select[w]   <= record_select[w];
+      s3_fresh[w]         <= s2_fresh[w];
+      s3_byte_first[w]    <= s2_lane[w].byte_first;
+      s3_byte_last[w]     <= s2_lane[w].byte_last;
+      s3_total[w]         <= total[w];
+      s3_truncate[w]      <= truncate[w];
+      s3_previous[w]      <= previous[w];
+      s3_entry_flags[w]   <= {base[w].crc_error, base[w].length_error, base[w].sequence_error};
+      s3_record_select[w] <= record_select[w];
       if (sweep_step) begin
         s3_context[w]     <= {sweep_index, 2'(w)};
-        s3_line[w].line   <= fresh_pointer[w];
+        s3_prior[w]       <= '0;
+        s3_next_base[w]   <= fresh_pointer[w];
+        s3_count_base[w]  <= '0;
         s3_head_base[w]   <= fresh_pointer[w];
         s3_head_select[w] <= '0;
       end
       else begin
         s3_context[w]     <= s2_lane[w].context_id;
-        s3_line[w].line   <= line[w].line;
+        s3_prior[w]       <= prior[w];
+        s3_next_base[w]   <= base[w].next;
+        s3_count_base[w]  <= base[w].count;
         s3_head_base[w]   <= base[w].head;
         s3_head_select[w] <= head_select[w];
       end
-      s3_held[w].count          <= sweep_step ? '0 : held[w].count;
       s3_held[w].expected       <= sweep_step ? '0 : held[w].expected;
       s3_held[w].open           <= !sweep_step & held[w].open;
       s3_held[w].crc_error      <= !sweep_step & held[w].crc_error;
@@ -567,52 +539,82 @@ module ere_context
     end
   end
 
-  // The next pointer is the fresh pointer when the lane wrote a line, else the
-  // line pointer it would have written. The head is the line of the lane that
-  // opened the packet in this beat, else the entry head.
-  function automatic logic [POINTER_BITS-1:0] head_of(input logic [LANES-1:0]         lane_select,
-                                                      input logic [POINTER_BITS-1:0] entry_head);
-    head_of = (|lane_select) ? '0 : entry_head;
-    for (int j = 0; j < LANES; j++) begin
-      head_of = head_of | ({POINTER_BITS{lane_select[j]}} & s3_line[j].line);
-    end
-  endfunction
+  // ---------------------------------------------------------------------------
+  // L4: state and requests from the S3 lane selects
+  // ---------------------------------------------------------------------------
+  // A lane writes its line at the fresh pointer of the latest earlier lane of
+  // its context that wrote one, else at the entry next pointer. The head is
+  // the line of the lane that opened the packet in this beat, else the entry
+  // head, and the count is the sum of the latest lane that wrote. A truncated
+  // packet takes the flags left by the previous lane of its context.
+  logic [LANES-1:0][POINTER_BITS-1:0] line_address;
+  logic [LANES-1:0][COUNT_BITS-1:0]   count_before;
+  logic [LANES-1:0][POINTER_BITS-1:0] record_head;
+  logic [LANES-1:0][COUNT_BITS-1:0]   record_count;
+  logic [LANES-1:0][2:0]              flags_before;
 
   always_comb begin
     for (int w = 0; w < LANES; w++) begin
-      s3_state[w].head           = head_of(s3_head_select[w], s3_head_base[w]);
-      s3_state[w].next           = s3_line[w].valid ? s3_line[w].next : s3_line[w].line;
-      s3_state[w].count          = s3_held[w].count;
+      line_address[w] = (|s3_prior[w]) ? '0 : s3_next_base[w];
+      count_before[w] = (|s3_prior[w]) ? '0 : s3_count_base[w];
+      flags_before[w] = (|s3_previous[w]) ? '0 : s3_entry_flags[w];
+      for (int j = 0; j < LANES; j++) begin
+        line_address[w] = line_address[w] | ({POINTER_BITS{s3_prior[w][j]}} & s3_fresh[j]);
+        count_before[w] = count_before[w] | ({COUNT_BITS{s3_prior[w][j]}} & s3_total[j]);
+        flags_before[w] = flags_before[w] | ({3{s3_previous[w][j]}} & {s3_held[j].crc_error, s3_held[j].length_error, s3_held[j].sequence_error});
+      end
+    end
+
+    for (int w = 0; w < LANES; w++) begin
+      s3_state[w].head = (|s3_head_select[w]) ? '0 : s3_head_base[w];
+      record_head[w]   = (|s3_record_select[w]) ? '0 : s3_head_base[w];
+      for (int j = 0; j < LANES; j++) begin
+        s3_state[w].head = s3_state[w].head | ({POINTER_BITS{s3_head_select[w][j]}} & line_address[j]);
+        record_head[w]   = record_head[w] | ({POINTER_BITS{s3_record_select[w][j]}} & line_address[j]);
+      end
+      s3_state[w].next           = s3_written[w] ? s3_fresh[w] : line_address[w];
+      s3_state[w].count          = s3_written[w] ? s3_total[w] : count_before[w];
       s3_state[w].expected       = s3_held[w].expected;
       s3_state[w].open           = s3_held[w].open;
       s3_state[w].crc_error      = s3_held[w].crc_error;
       s3_state[w].length_error   = s3_held[w].length_error;
       s3_state[w].sequence_error = s3_held[w].sequence_error;
+      record_count[w] = (s3_written[w] & !s3_truncate[w]) ? s3_total[w] : count_before[w];
     end
   end
 
   // ---------------------------------------------------------------------------
   // Outputs
   // ---------------------------------------------------------------------------
-  for (genvar w = 0; w < LANES; w++) begin : g_output
-    assign return_valid[w]   = s3_took[w] & !s3_line[w].valid;
-    assign return_pointer[w] = s3_line[w].next;
-  end
-
-  assign line_requests = s3_line;
-  assign record_valid  = s3_record_valid;
-  assign events        = s3_events;
-
-  // The reserved record bits are constant, so they are not registered.
   always_comb begin
-    records = s3_record;
-    busy    = 1'b0;
+    busy = 1'b0;
     for (int w = 0; w < LANES; w++) begin
-      records[w].reserved = '0;
-      records[w].head     = head_of(s3_record_select[w], s3_head_base[w]);
+      line_requests[w].valid      = s3_written[w];
+      line_requests[w].line       = line_address[w];
+      line_requests[w].next       = s3_fresh[w];
+      line_requests[w].byte_first = s3_byte_first[w];
+      line_requests[w].byte_last  = s3_byte_last[w];
+      records[w].reserved   = '0;
+      records[w].truncated  = s3_truncate[w];
+      if (s3_truncate[w]) begin
+        {records[w].crc_error, records[w].length_error, records[w].sequence_error} = flags_before[w];
+      end
+      else begin
+        records[w].crc_error      = s3_held[w].crc_error;
+        records[w].length_error   = s3_held[w].length_error;
+        records[w].sequence_error = s3_held[w].sequence_error;
+      end
+      records[w].count      = record_count[w];
+      records[w].head       = record_head[w];
+      records[w].context_id = s3_context[w];
+      return_valid[w]     = s3_took[w] & !s3_written[w];
+      return_pointer[w]   = s3_fresh[w];
       busy = busy | s2_lane[w].valid | s3_events[w].piece;
     end
   end
+
+  assign record_valid = s3_record_valid;
+  assign events       = s3_events;
 
   // ---------------------------------------------------------------------------
   // S4 registers

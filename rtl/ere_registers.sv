@@ -79,8 +79,9 @@ module ere_registers
   // ---------------------------------------------------------------------------
   // A request sampled while the internal reset is still asserted, but after
   // rst_n has risen, is kept here and performed once the reset ends. A request
-  // that meets a held one later is held in turn, so order is kept. Requests
-  // sampled while rst_n is low are dropped by the early reset.
+  // that meets a held one is held in turn, so order is kept. The early reset
+  // clears the hold, so a request sampled while rst_n is low is dropped, and
+  // the internal reset that follows undoes any access made just before it.
   logic        held_valid;
   logic        held_write;
   logic [9:0]  held_word;
@@ -92,7 +93,7 @@ module ere_registers
   logic [9:0]  access_word;
   logic [31:0] access_data;
 
-  assign hold_request = req_s0 && !early_reset && (reset ? !held_valid : held_valid);
+  assign hold_request = req_s0 && (reset ? !held_valid : held_valid);
 
   always_ff @(posedge clk) begin
     if (early_reset) begin
@@ -112,7 +113,7 @@ module ere_registers
     end
   end
 
-  assign access       = !early_reset && !reset && (held_valid || req_s0);
+  assign access       = !reset && (held_valid || req_s0);
   assign access_write = held_valid ? held_write : we_s0;
   assign access_word  = held_valid ? held_word : addr_s0[11:2];
   assign access_data  = held_valid ? held_data : wdata_s0;
@@ -247,24 +248,44 @@ module ere_registers
   // ---------------------------------------------------------------------------
   // Increments
   // ---------------------------------------------------------------------------
+  logic [LANES-1:0]         piece_lanes;
+  logic [LANES-1:0]         packet_lanes;
+  logic [LANES-1:0]         drop_lanes;
+  logic [LANES-1:0]         crc_lanes;
+  logic [LANES-1:0]         saturation_lanes;
+  logic [LANES-1:0]         sequence_lanes;
+  logic [LANES-1:0]         truncation_lanes;
   logic [COUNTERS-1:0][2:0] increment;
 
-  always_comb begin
-    increment                 = '0;
-    increment[BEATS]          = 3'(beat_event);
-    increment[LENGTH_ERRORS]  = 3'(length_event);
-    increment[DISCARDS]       = 3'(discard_event);
-    increment[FRAMING_ERRORS] = 3'(framing_event);
+  function automatic logic [2:0] lane_count(input logic [LANES-1:0] lanes);
+    lane_count = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      increment[PIECES]          = increment[PIECES] + 3'(lane_event[lane].piece);
-      increment[PACKETS]         = increment[PACKETS] + 3'(lane_event[lane].packet);
-      increment[DROPS]           = increment[DROPS] + 3'(lane_event[lane].drop);
-      increment[CRC_ERRORS]      = increment[CRC_ERRORS] + 3'(lane_event[lane].crc_error);
-      increment[LENGTH_ERRORS]   = increment[LENGTH_ERRORS] + 3'(lane_event[lane].saturation);
-      increment[SEQUENCE_ERRORS] = increment[SEQUENCE_ERRORS] + 3'(lane_event[lane].sequence_error);
-      increment[TRUNCATIONS]     = increment[TRUNCATIONS] + 3'(lane_event[lane].truncation);
+      lane_count = lane_count + 3'(lanes[lane]);
+    end
+  endfunction
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      piece_lanes[lane]      = lane_event[lane].piece;
+      packet_lanes[lane]     = lane_event[lane].packet;
+      drop_lanes[lane]       = lane_event[lane].drop;
+      crc_lanes[lane]        = lane_event[lane].crc_error;
+      saturation_lanes[lane] = lane_event[lane].saturation;
+      sequence_lanes[lane]   = lane_event[lane].sequence_error;
+      truncation_lanes[lane] = lane_event[lane].truncation;
     end
   end
+
+  assign increment[BEATS]           = 3'(beat_event);
+  assign increment[PIECES]          = lane_count(piece_lanes);
+  assign increment[PACKETS]         = lane_count(packet_lanes);
+  assign increment[DROPS]           = lane_count(drop_lanes);
+  assign increment[CRC_ERRORS]      = lane_count(crc_lanes);
+  assign increment[LENGTH_ERRORS]   = lane_count(saturation_lanes) + 3'(length_event);
+  assign increment[SEQUENCE_ERRORS] = lane_count(sequence_lanes);
+  assign increment[TRUNCATIONS]     = lane_count(truncation_lanes);
+  assign increment[DISCARDS]        = 3'(discard_event);
+  assign increment[FRAMING_ERRORS]  = 3'(framing_event);
 
   // ---------------------------------------------------------------------------
   // Counters
@@ -276,6 +297,7 @@ module ere_registers
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
     logic        gate_enable;
     logic        counter_clk;
+    logic [31:0] base;
     logic [31:0] value;
 
     assign gate_enable = reset || write_counter[k] || (increment[k] != '0);
@@ -287,13 +309,13 @@ module ere_registers
       .gated_clk   (counter_clk)
     );
 
+    assign base = write_counter[k] ? access_data : value;
+
     always_ff @(posedge counter_clk) begin
       if (reset) begin
         value <= '0;
-      end else if (write_counter[k]) begin
-        value <= access_data + 32'(increment[k]);
       end else begin
-        value <= value + 32'(increment[k]);
+        value <= base + 32'(increment[k]);
       end
     end
 

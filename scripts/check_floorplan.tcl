@@ -76,7 +76,7 @@ set keepout ""
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax] &&
-        abs([um [$box dx]] - $::env(KEEPOUT_WIDTH)) < 0.01 && abs([um [$box dy]] - $::env(KEEPOUT_HEIGHT)) < 0.01} {
+        abs([um [$box getDX]] - $::env(KEEPOUT_WIDTH)) < 0.01 && abs([um [$box getDY]] - $::env(KEEPOUT_HEIGHT)) < 0.01} {
         set keepout $box
     }
 }

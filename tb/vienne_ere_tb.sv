@@ -33,9 +33,7 @@ module vienne_ere_tb;
   localparam int STATUS_BIST      = 2;
 
   localparam int BIST_DONE        = 0;
-  localparam int BIST_FAILED      = 1;
   localparam int BIST_RUNNING     = 2;
-  localparam int BIST_REFUSED     = 3;
 
   localparam int REQUEST_TIMED    = 0;
   localparam int REQUEST_HELD     = 1;
@@ -929,7 +927,6 @@ module vienne_ere_tb;
     longint      done_edge;
     longint      began;
     logic [31:0] value;
-    int          control_write;
     int          control_read;
     int          status_read;
 
@@ -941,7 +938,6 @@ module vienne_ere_tb;
     reference.clear();
     began         = cycle;
     done_edge     = -1;
-    control_write = 0;
     control_read  = 0;
     status_read   = 0;
 
@@ -950,7 +946,7 @@ module vienne_ere_tb;
       if (cycle - began == 40) begin
         status_read = register_issue(1'b0, REG_STATUS);
         if (probe_r4) begin
-          control_write = register_issue(1'b1, REG_CONTROL, 32'd1);
+          void'(register_issue(1'b1, REG_CONTROL, 32'd1));
           control_read  = register_issue(1'b0, REG_CONTROL);
           bist_beats    = 2;
         end
@@ -1336,13 +1332,11 @@ module vienne_ere_tb;
   endtask
 
   task automatic run_registers();
-    logic [31:0] value;
     int          ids [$];
     int          probe;
     int          offset;
     int          found;
     logic [31:0] base;
-    fabric_cell  cell_buffer;
 
     // Enable and BIST start refused while the sweep waits for pointers
     manager_hold = 1;
@@ -1484,7 +1478,7 @@ module vienne_ere_tb;
     fabric_pause_percent          = 15;
     fabric_delay                  = 2;
     bring_up(1);
-    traffic(2000, 12000);
+    traffic(4000, 20000);
     final_checks("random");
   endtask
 
