@@ -42,7 +42,7 @@ module ere_credit
   localparam int QUEUE_MARGIN   = QUEUE_DEPTH - 4;
 
   logic                     taken;
-  logic                     retire;
+  logic [4:0]               stale;
   logic [RECORD_WINDOW-1:0] accepted;
   logic [4:0]               reserved_pointer;
   logic [4:0]               reserved_record;
@@ -60,9 +60,11 @@ module ere_credit
   // ---------------------------------------------------------------------------
   // Beat acceptance
   // ---------------------------------------------------------------------------
+  // Every credit outstanding while BIST runs is stale, because the march
+  // overwrites the pointers that backed it. Beats on stale credits are
+  // discarded and retire them, also after BIST has ended.
   assign taken   = beat_valid_s0 && (outstanding != '0);
-  assign accept  = taken && !bist_running;
-  assign retire  = taken && bist_running;
+  assign accept  = taken && !bist_running && (stale == '0);
   assign discard = beat_valid_s0 && !accept;
 
   assign busy = accept || (accepted != '0);
@@ -110,22 +112,35 @@ module ere_credit
                && queue_ok;
 
   // ---------------------------------------------------------------------------
-  // Outstanding and reserved counts
+  // Outstanding, stale and reserved counts
   // ---------------------------------------------------------------------------
-  // Each reserved count is the outstanding credits plus the accepted beats
-  // still inside its window, kept as its own register to shorten the loop
-  // through the grant rule.
+  // Each reserved count is the credits that can still bring a beat plus the
+  // accepted beats inside its window, kept as its own register to shorten the
+  // loop through the grant rule. BIST starts only when no beat is in flight
+  // and grants none, so both counts are zero while it runs.
   always_ff @(posedge clk) begin
     if (reset) begin
-      outstanding      <= '0;
-      accepted         <= '0;
+      outstanding <= '0;
+      stale       <= '0;
+      accepted    <= '0;
+    end else begin
+      outstanding <= outstanding + 5'(credit) - 5'(taken);
+      accepted    <= {accepted[RECORD_WINDOW-2:0], accept};
+      if (bist_running) begin
+        stale <= outstanding - 5'(taken);
+      end else if (taken && (stale != '0)) begin
+        stale <= stale - 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || bist_running) begin
       reserved_pointer <= '0;
       reserved_record  <= '0;
     end else begin
-      outstanding      <= outstanding + 5'(credit) - 5'(taken);
-      accepted         <= {accepted[RECORD_WINDOW-2:0], accept};
-      reserved_pointer <= reserved_pointer + 5'(credit) - 5'(retire) - 5'(accepted[POINTER_WINDOW-1]);
-      reserved_record  <= reserved_record + 5'(credit) - 5'(retire) - 5'(accepted[RECORD_WINDOW-1]);
+      reserved_pointer <= reserved_pointer + 5'(credit) - 5'(accepted[POINTER_WINDOW-1]);
+      reserved_record  <= reserved_record + 5'(credit) - 5'(accepted[RECORD_WINDOW-1]);
     end
   end
 

@@ -141,7 +141,7 @@ module ere_registers
   // ---------------------------------------------------------------------------
   // Control and credit limit
   // ---------------------------------------------------------------------------
-  // init_done is not cleared until BIST finishes, so readiness also requires
+  // init_done can still read high while BIST runs, so readiness also requires
   // BIST to be idle.
   logic ready;
 
@@ -291,14 +291,21 @@ module ere_registers
   // Counters
   // ---------------------------------------------------------------------------
   // A write in the cycle of an increment loads the written value plus that
-  // increment, so no event is lost.
+  // increment, so no event is lost. The upper 28 bits are a carry select
+  // between values incremented ahead of time, so the address decode and the
+  // long carry do not add up in one cycle.
   logic [COUNTERS-1:0][31:0] counter;
+  logic [31:4]               access_upper_next;
+
+  assign access_upper_next = access_data[31:4] + 28'd1;
 
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
     logic        gate_enable;
     logic        counter_clk;
-    logic [31:0] base;
     logic [31:0] value;
+    logic [31:4] upper_next;
+    logic [4:0]  lower_sum;
+    logic [31:4] upper;
 
     assign gate_enable = reset || write_counter[k] || (increment[k] != '0);
 
@@ -309,13 +316,23 @@ module ere_registers
       .gated_clk   (counter_clk)
     );
 
-    assign base = write_counter[k] ? access_data : value;
+    assign upper_next = value[31:4] + 28'd1;
+
+    always_comb begin
+      if (write_counter[k]) begin
+        lower_sum = 5'(access_data[3:0]) + 5'(increment[k]);
+        upper     = lower_sum[4] ? access_upper_next : access_data[31:4];
+      end else begin
+        lower_sum = 5'(value[3:0]) + 5'(increment[k]);
+        upper     = lower_sum[4] ? upper_next : value[31:4];
+      end
+    end
 
     always_ff @(posedge counter_clk) begin
       if (reset) begin
         value <= '0;
       end else begin
-        value <= base + 32'(increment[k]);
+        value <= {upper, lower_sum[3:0]};
       end
     end
 
