@@ -7,7 +7,8 @@ the plan as input. Each finding below comes with a case that makes the plan
 fail, and the plan was changed to remove it. Findings R1 to R9 are serious
 and m1 to m7 minor. Cases C1 to C4 were found when the revised plan went
 through the same review. Bench runs are named by their plusargs, and flow
-runs by the check or run record that shows them.
+runs by the check or run record that shows them. The table marks which flow
+runs exist and which have not been run yet.
 
 1. Findings on the first plan
 =============================
@@ -32,7 +33,7 @@ The findings on the first plan are listed below.
      - Staging of 32 entries, reserved in the credit rule for every credited
        or in-flight beat. Full rate is promised only for at most one
        completion per beat. The reserve was corrected again by C4.
-     - `test=credit_limits`
+     - `test=credits_completion`
    * - R2
      - The initialization sweep needed free-line pointers while free-line
        credits waited for the sweep, so it never finished. A register read
@@ -42,7 +43,7 @@ The findings on the first plan are listed below.
        `cq_credit` ports work from the first cycle after reset, with that
        cycle's transfer held until the internal reset ends. Enable and BIST
        start are refused until the sweep is done.
-     - `test=reset`
+     - `test=reset`, `test=registers`
    * - R3
      - After BIST the FIFOs held march data. Left at 32 entries they gave
        line 0 to every context, and emptied without new credits they starved
@@ -51,8 +52,8 @@ The findings on the first plan are listed below.
      - BIST runs only while disabled, idle and drained. The FIFOs are then
        emptied, 32 credits per lane are returned as after reset and the
        sweep runs again. The buffer manager initializes its pool with the
-       engine.
-     - `test=bist`
+       engine. The credit restart was corrected by C3.
+     - `test=bist`, `test=bist_fault`
    * - R4
      - An enable written during BIST, or beats sent on credits granted
        before it, reached macros owned by the collars. March data became
@@ -60,8 +61,8 @@ The findings on the first plan are listed below.
      - serious
      - BIST clears `init_done` and holds fabric credits off, and enable is
        refused until the sweep ends. Beats on older credits are discarded,
-       counted and their credits retired.
-     - `test=bist`
+       counted and their credits retired, also after BIST ends.
+     - `test=bist`, `test=registers`
    * - R5
      - Four contexts hold open packets, and one beat then brings four
        one-chunk first-and-last fragments on them. That needs eight records
@@ -89,7 +90,7 @@ The findings on the first plan are listed below.
      - Array columns are organized by read port, so reads stay in their
        channel. Only the beat and the four S3 results (about 300 nets)
        cross, and part of the beat may pass south of the array.
-     - placement run of the trial netlist (runs/)
+     - placement run of the trial netlist in runs/ (exists)
    * - R8
      - The grid pitch was derived from the 35 mW of the macros alone.
        About 25 mW of cells brings the static drop to about 5%.
@@ -97,7 +98,7 @@ The findings on the first plan are listed below.
      - The grid is derived for 60 mW (about 3 W/mm2) and checked again at
        the workload's activity. Extra metal goes on M7 to M9, none on M6
        over the array.
-     - `signoff ir`
+     - `signoff ir` (not run yet, it needs the routed design)
    * - R9
      - `rst_n` reached the D input of every flop, so all 6,700 flops were
        port registers held to 45 ps of the mean clock, and the reset had
@@ -105,21 +106,22 @@ The findings on the first plan are listed below.
      - serious
      - `rst_n` is captured in one register beside its pin and distributed
        with a full cycle through registered fanout.
-     - `signoff clocks port_skew`, reset paths in the placement run of the
-       trial netlist (runs/)
+     - `signoff clocks port_skew` (not run yet), reset paths in the
+       placement run of the trial netlist in runs/ (exists)
    * - m1
      - A clock-gated register sees a synchronous reset only while its gate
        is open.
      - minor
      - Every clock-gate enable includes reset.
-     - four-state reset simulation, `test=reset`
+     - `test=reset`
    * - m2
      - A fabric that restarts its sequence after reset or BIST has the
        first packet of every context flagged.
      - minor
      - A first fragment on a closed context sets the expected sequence
        without a check.
-     - `test=reset`, `test=bist`
+     - every run, because the bench starts each context at a random
+       sequence, and `test=reset`, `test=bist`
    * - m3
      - A length error marked the open packet of a context taken from a
        header already known to be corrupt.
@@ -132,7 +134,7 @@ The findings on the first plan are listed below.
        about 2.5 points above 53%.
      - minor
      - The outline is sized with every flop counted as its scan cell.
-     - placement run of the trial netlist (runs/)
+     - placement run of the trial netlist in runs/ (exists)
    * - m5
      - The completion port sends one record per cycle, so traffic of very
        small packets cannot run at one beat per cycle.
@@ -145,7 +147,7 @@ The findings on the first plan are listed below.
      - minor
      - The array moves west where needed and the FIFOs abut its halo, so no
        row under 14 um is left beside a macro.
-     - placement run of the trial netlist (runs/)
+     - placement run of the trial netlist in runs/ (exists)
    * - m7
      - `ere_write` was given a data alignment step although `lw_data`
        carries one copy of the beat.
@@ -178,15 +180,17 @@ The cases found on the revised plan are listed below.
        fragments of each context continuously across packets, modulo 32.
        A cell holds at most 16 fragments, so any loss shows as a sequence
        error or a truncation.
-     - `test=review_cases`
+     - `test=errors`
    * - C2
      - A lane pops its fresh pointer before the update stage decides to
        drop the piece. The dropped piece neither writes the line nor gives
        the pointer back, so every drop loses one line for good.
      - serious
-     - A dropped or unwritten piece consumes no line. Its pointer goes into
-       a two-entry return queue of its lane, which is used before the FIFO.
-     - `test=review_cases`, `test=errors`
+     - A dropped or unwritten piece consumes no line. Its pointer goes back
+       to its lane at edge 4, straight into the fresh-pointer register when
+       that loads and the return queue is empty, and otherwise into a
+       two-entry return queue, which is used before the FIFO.
+     - `test=drops`, `test=errors`
    * - C3
      - After BIST the engine granted 32 free-line credits per lane while the
        buffer manager still owed pushes on credits granted before BIST. The
@@ -194,13 +198,13 @@ The cases found on the revised plan are listed below.
      - serious
      - Each lane counts its outstanding credits. Pushes during BIST are
        discarded but answer their credits, and after BIST credits resume
-       up to 32 minus those outstanding. The buffer manager resets its
-       credits with the engine.
-     - `test=review_cases`, `test=bist`
+       up to 32 minus those outstanding. The buffer manager keeps its
+       credits through BIST and resets them only with the engine.
+     - `test=bist`
    * - C4
      - The staging reserve of two entries per beat misses the first beat.
        Staging can be empty when a beat of four records arrives, so nothing
        drains in that cycle, and n such beats leave 2n + 2 entries.
      - serious
      - The credit rule requires staging + 2 (reserved + 1) + 2 <= 32.
-     - `test=review_cases`, `test=credit_limits`
+     - `test=credits_completion`

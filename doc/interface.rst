@@ -113,6 +113,21 @@ engine.
 A beat sent in cycle c gives its line writes in cycle c + 6. They are
 registered at the fifth edge after the edge that captures the beat.
 
+The credits that the fabric holds when BIST starts become stale, because the
+run overwrites the pointers that backed them. The fabric may still use them,
+during BIST or after it. The engine discards as many beats as it had credits
+outstanding at the start, counting each in `DISCARDS`, and these are the first
+beats that arrive after the start (section 11).
+
+The sequence number is the fabric's only protection against lost cells. It
+shows the loss of one cell, or of the rest of one cell, because a cell holds
+at most 16 fragments. Two cells lost in a row can hold 32 fragments of one
+context. If no fragment of that context arrives between them, the next one
+matches the expected sequence, and its packet can be posted unflagged with
+fragments missing or joined to the next packet. This is a limit of the
+contract. A fabric that can lose two cells in a row must not rely on the
+engine to flag the loss.
+
 
 4. Free-line pointers
 =====================
@@ -127,12 +142,24 @@ several lanes are independent.
 
 The pool of free lines is initialized with the engine. Every pointer that the
 engine holds when a reset or a BIST start happens is given up and returns to
-the buffer manager's pool. These are the pointers in the FIFOs and return
-queues, the next line of every context and the lines of packets whose records
-have not been sent. Every pointer pushed while BIST runs
-(`STATUS.bist_running` = 1) is discarded and returns to the pool as well. A
-push after BIST ends on a credit granted before it is kept. After BIST each
-lane grants credits up to 32 minus the credits still unanswered.
+the buffer manager's pool. These are the pointers in the FIFOs, prefetch
+registers and return queues, the next line of every context and the lines of
+open packets and of packets whose records have not been sent. A packet open
+when BIST starts is abandoned without a record.
+
+The buffer manager must follow the rules below around BIST.
+
+* It keeps the credits it holds. BIST does not reset them, unlike a reset of
+  the engine.
+* It pushes nothing while BIST runs (`STATUS.bist_running` = 1). A push that
+  still arrives then is discarded, answers its credit and its pointers return
+  to the pool.
+* It initializes its pool again after `BIST_STATUS.done` rises and before it
+  pushes again. It then answers its held credits from the new pool, and those
+  pushes are kept.
+
+After BIST each lane grants credits up to 32 minus the credits still
+unanswered.
 
 
 5. Line writes
@@ -168,16 +195,18 @@ with the engine.
 ================
 
 A request is one cycle of `reg_req` with `reg_we`, `reg_addr` and, for a
-write, `reg_wdata`. A request in cycle c is answered by a `reg_ack` pulse in
-cycle c + 3, with `reg_rdata` for a read. `reg_rdata` has no meaning with the
-acknowledge of a write. Requests may be sent in every cycle, and they are
-performed and answered in order. Addresses are byte addresses, and bits 1:0
-are ignored. An unmapped address reads 0, ignores a write and is acknowledged
-like any other.
+write, `reg_wdata`. The latency is fixed. A request in cycle c is sampled at
+the end of cycle c, performed at the end of cycle c + 1, and its `reg_ack` is
+registered at the end of cycle c + 2, so the pulse is high in cycle c + 3,
+with `reg_rdata` for a read. `reg_rdata` is 0 with the acknowledge of a write.
+Requests may be sent in every cycle, and they are performed and answered in
+order. The only exception is the reset window of section 9. Addresses are byte
+addresses, and bits 1:0 are ignored. An unmapped address reads 0, ignores a
+write and is acknowledged like any other.
 
-A request in cycle c is performed at the end of cycle c + 1. A read returns
-the register as it was before that edge, so a read sees every request before
-it and no update of its own edge.
+A read returns the register as it was before the edge at which it is
+performed, so a read sees every request before it and no update of its own
+edge.
 
 
 8. Test ports
@@ -220,17 +249,22 @@ the end of cycle 3. The behaviour of each port around reset is listed below.
        ends, 32 per lane over 32 cycles. A push before its credit is
        discarded.
    * - `reg_req`
-     - Ignored while `rst_n` is low. A request in cycle 1 is held and
-       performed as if it were sent in cycle 3, so its `reg_ack` comes in
-       cycle 6. No request may be sent in cycles 2 and 3. From cycle 4 the
-       rules of section 7 apply. A request still in flight in cycle r may go
+     - Ignored while `rst_n` is low. A request in cycle 1 or 2 is kept in one
+       holding register and performed in cycle 4, when the internal reset has
+       ended, so its `reg_ack` comes in cycle 6. The master must keep at most
+       one request outstanding in cycles 1 and 2, because a second request in
+       those cycles is dropped and never acknowledged. A request in cycle 3
+       that meets a held one is held in turn, which keeps the order. It is
+       performed in cycle 5 and acknowledged in cycle 7, and requests that
+       follow it in consecutive cycles are also acknowledged four cycles after
+       they are sent, until a cycle without a request. The latency of section
+       7 then applies again. A request still in flight in cycle r may go
        unanswered.
    * - `cq_credit`
      - Ignored while `rst_n` is low. Every pulse from cycle 1 on is counted.
 
 After reset `STATUS.init_done` rises when the initialization sweep is done,
-16 cycles after every lane holds a fresh pointer. Writes that enable the
-engine or start BIST are refused until then.
+16 cycles after every lane holds a fresh pointer.
 
 
 10. Register map
@@ -260,8 +294,8 @@ not named read 0 and ignore writes.
      - `CONTROL`
      - RW
      - 0
-     - [0] enable. A write of 1 is refused while `init_done` = 0, and the
-       bit then reads 0.
+     - [0] enable. A write of 1 is refused while `STATUS.init_done` = 0,
+       and the bit then reads 0.
    * - 0x008
      - `STATUS`
      - RO
@@ -360,41 +394,61 @@ not named read 0 and ignore writes.
      - `BIST_CYCLES`
      - RO
      - 0
-     - [31:0] cycles from the start to the end of the last run
+     - [15:0] cycles from the start to the end of the last run, saturating
+       at 65,535
 
-`STATUS.idle` is 1 when no beat is in the pipeline and the staging buffer and
-queue are empty. Fabric credits may still be outstanding. `STATUS` reads 0x2
-after reset until the sweep starts, and 0x3 with the engine initialized and
-idle. `STATUS.bist_running` and `BIST_STATUS.running` are the same bit.
+`STATUS.init_done` is 0 from reset, and from the edge that accepts a BIST
+start, until the sweep that follows is done. `STATUS.idle` is 1 when no beat
+is in the pipeline and the staging buffer and queue are empty. Fabric credits
+may still be outstanding. `STATUS` reads 0x2 after reset until the sweep
+starts, and 0x3 with the engine initialized and idle. `STATUS.bist_running`
+and `BIST_STATUS.running` are the same bit.
 
 10.2 Counters
 -------------
 
-The counters are 32 bits wide, wrap modulo 2^32 and can be written. Their
-events are listed below.
+The counters are 32 bits wide, wrap modulo 2^32 and can be written. They are
+cleared by reset only, not by BIST. Their events are listed below.
 
 ==================  ===========================================================
 Counter             Counts
 ==================  ===========================================================
 `BEATS`             beats accepted
-`PIECES`            pieces of accepted beats, with or without payload, dropped
-                    ones included (idle padding and discarded cell remainders
-                    are not pieces)
+`PIECES`            every valid piece of an accepted beat, with or without
+                    payload, dropped pieces included (idle padding and
+                    discarded cell remainders are not pieces)
 `PACKETS`           records posted, truncated ones included
-`DROPS`             fragments dropped, once each
-`CRC_ERRORS`        fragments of open packets with a bad CRC
-`LENGTH_ERRORS`     headers with a length error, plus byte-count saturations
-                    (once per packet)
+`DROPS`             fragments dropped, once each, at the first piece
+`CRC_ERRORS`        fragments with a bad CRC verdict at their stop piece,
+                    dropped fragments included
+`LENGTH_ERRORS`     headers with a length error, plus byte-count saturations,
+                    once per packet at the first piece that would take the
+                    count past 16,383
 `SEQUENCE_ERRORS`   fragments out of sequence
 `TRUNCATIONS`       records posted with `truncated` set
-`DISCARDS`          beats discarded (no credit, during BIST or the sweep after
-                    it)
+`DISCARDS`          beats discarded, for want of a credit, while BIST runs or
+                    on a stale credit (section 3)
 `FRAMING_ERRORS`    beats whose `fab_sop` disagreed with the cell position
 ==================  ===========================================================
 
+The events are registered before they are counted, so a counter changes one
+edge after its unit reports the event. Counting from the edge that captures
+the beat (edge 0), the counters take a beat's events at the edges below.
+
+===============================================  ====
+Events                                           Edge
+===============================================  ====
+`BEATS`, `DISCARDS`                              2
+`FRAMING_ERRORS`, header length errors           3
+`PIECES`, `PACKETS`, `DROPS`, `CRC_ERRORS`,      5
+saturations, `SEQUENCE_ERRORS`, `TRUNCATIONS`
+===============================================  ====
+
 A counter can take several events in one cycle (up to 5 for
-`LENGTH_ERRORS`). Every event of a beat is counted by the edge that registers
-its line writes, so the counters are exact whenever `STATUS.idle` is 1.
+`LENGTH_ERRORS`). A write to a counter that is performed at the edge at which
+it counts loads the written value plus that edge's events. Every event of a
+beat is counted by the edge that registers its line writes, so the counters
+are exact whenever `STATUS.idle` is 1.
 
 10.3 BIST control
 -----------------
@@ -404,18 +458,20 @@ A BIST run is started and read as follows:
 #. Write 0 to `CONTROL`, and wait until `STATUS.idle` is 1, which needs the
    completion consumer to drain the queue.
 #. Write 1 to `BIST_CONTROL`. The start is refused unless enable is 0,
-   `init_done` is 1 and idle is 1, as they are before the edge of the
-   access.
+   `STATUS.init_done` is 1 and idle is 1, as they are before the edge of the
+   access. It is therefore refused while BIST or the sweep runs.
 #. Read `BIST_STATUS` until done is 1, then read `BIST_FAIL` and
    `BIST_CYCLES`.
 #. Wait until `STATUS.init_done` is 1, then write 1 to `CONTROL`.
 
 An accepted start sets running, clears done, fail, refused and `BIST_FAIL`,
-clears `init_done` and flushes the cell state of the parser. When all three
-controllers are done, running falls, done rises, fail is the OR of
-`BIST_FAIL`, `BIST_CYCLES` holds the run's length, the FIFOs are emptied,
-free-line credits resume and the sweep runs. A refused start sets refused and
-changes nothing else.
+clears `STATUS.init_done`, flushes the cell state of the parser and makes the
+fabric credits outstanding stale. When all three controllers are done,
+running falls, done rises, fail is the OR of `BIST_FAIL`, `BIST_CYCLES` holds
+the run's length (Vienne-ERE specification, section 9), the FIFOs are
+emptied, free-line credits resume and the sweep runs. `STATUS.init_done` rises
+when the sweep is done. A refused start sets refused and changes nothing
+else.
 
 
 11. Requests that meet
@@ -436,18 +492,17 @@ address or resource.
    * - read of a register in the cycle it changes
      - The read returns the value before the change.
    * - back-to-back register requests
-     - Performed in order, each acknowledged 3 cycles after its request. A
-       read right after a write to the same address returns the written
-       value.
-   * - register request in the first cycle after reset
-     - Held and performed as if sent in cycle 3, acknowledged in cycle 6
-       (section 9). Requests in cycles 2 and 3 are not allowed.
+     - Performed in order at the latency of section 7. A read right after a
+       write to the same address returns the written value.
+   * - register request in cycle 1 or 2 after reset
+     - Held and performed when the internal reset ends (section 9). A second
+       request in those cycles is dropped.
    * - enable written while the sweep or BIST runs
      - Refused, enable reads 0. The write must be repeated after
-       `init_done` rises.
+       `STATUS.init_done` rises.
    * - enable written in the cycle `init_done` rises
-     - Judged on `init_done` before the edge of the access, so the write is
-       refused and enable reads 0.
+     - Judged on `STATUS.init_done` before the edge of the access, so the
+       write is refused and enable reads 0.
    * - enable cleared with fabric credits outstanding
      - No credit is granted. Beats on the outstanding credits are accepted
        and processed normally.
@@ -457,13 +512,13 @@ address or resource.
    * - BIST start while enabled, not idle, during the sweep or during BIST
      - Refused, `BIST_STATUS.refused` = 1, nothing else changes.
    * - BIST start with fabric credits outstanding
-     - Accepted. Beats on those credits are discarded, counted in
-       `DISCARDS`, and their credits retire.
+     - Accepted. The credits become stale. They stay in `CREDITS` and count
+       against `CREDIT_LIMIT` until beats retire them.
    * - beat without a credit
      - Discarded and counted in `DISCARDS`. The credit count is unchanged.
-   * - beat during BIST or during the sweep after it
-     - Discarded and counted in `DISCARDS`. If a credit is outstanding, the
-       beat retires it.
+   * - beat while stale credits remain, during BIST, the sweep or later
+     - Discarded, counted in `DISCARDS`, and one stale credit retires. No
+       line is written and no pointer is taken.
    * - beat in the cycle of its own credit pulse
      - Accepted.
    * - pieces of one context in one beat
@@ -473,7 +528,7 @@ address or resource.
    * - `fl_valid` without a credit
      - Discarded. Credits and counts are unchanged.
    * - `fl_valid` during BIST
-     - Discarded, and its credit is answered.
+     - Not allowed (section 4). Discarded, and its credit is answered.
    * - `fl_valid` in the cycle of its own credit pulse
      - Kept.
    * - `cq_credit` during reset

@@ -128,7 +128,8 @@ accepts the fragment when the register ends at 0xDEBB20E3.
 The sequence is the 5-bit value {bit 20, bits 11:8}. The fabric numbers the
 fragments of each context continuously across packets, modulo 32. A cell holds
 at most 16 fragments, so the loss of a cell or of the rest of a cell never
-wraps the count, and the next fragment of the context shows the gap (section 7).
+wraps the count, and the next fragment of the context shows the gap (section
+7).
 
 A cell is four beats. The parser keeps its own beat index (0 to 3), which is
 advanced by every accepted beat and cleared by reset and by a BIST start.
@@ -187,7 +188,7 @@ below.
      - none
      - macro writes of the lane's row, live-value table write, S4 copy of
        the state, line requests and records in `ere_write`, returned
-       pointers into the return queue
+       pointers pushed into the free-line unit
    * - S5
      - none
      - `lw_*` output registers, records into completion staging
@@ -318,21 +319,29 @@ macro data in that case.
 -------------------
 
 Each lane has one 32 x 46 FIFO, whose entry is a pointer pair (pointer A in
-bits 22:0, used first, and pointer B in bits 45:23). Prefetch registers ahead
-of the macro's read latency present one fresh pointer per lane in every cycle.
+bits 22:0, used first, and pointer B in bits 45:23). An entry is read once the
+FIFO occupancy shows it, at least one edge after its write, into one of two
+pair slots of prefetch registers. The lane presents its fresh pointer from a
+register of its own, which loads whenever its pointer is taken or it is empty.
+It loads from the oldest entry of the return queue, else from a pointer
+returned on that edge, else from the prefetch slots.
 
 A piece that is dropped or not written consumes no line. Its fresh pointer,
 taken at edge 2 before the drop is decided, is registered with the S3 state at
-edge 3 and enters a two-entry return queue of its lane at edge 4. The return
-queue is used before the FIFO. A pointer of a lane is outside the queue for
-two cycles (edge 2 to edge 4), so at most two pointers are on their way back.
-The queue stays within two entries because a returning pointer is offered to
-the pop of its arrival edge when the queue is empty. Without that bypass a
-lane that drops a piece in every beat leaves three pointers in the queue once
-its beats stop.
+edge 3 and pushed into the free-line unit at edge 4. The pointer goes straight
+into the fresh-pointer register when that register loads at edge 4 and the
+return queue is empty, and into the lane's two-entry return queue otherwise.
+The return queue is used before the FIFO.
+
+A plain queue needs three entries, because three pops on consecutive edges can
+take FIFO pointers while the first of them is still on its way back
+(Vienne-ERE model checking, finding F1). With the forwarding the third pop
+takes the first returned pointer, so the queue stays within two entries. The
+RTL asserts that the queue never overflows.
 
 The pointer count of a lane, used by the credit rule, is the pointers in the
-FIFO (two per entry), in the prefetch registers and in the return queue.
+FIFO (two per entry), in the pair being read, in the prefetch slots, in the
+return queue and in the fresh-pointer register.
 
 5.4 Completion staging and queue
 --------------------------------
@@ -378,10 +387,11 @@ internal accounting behind them.
 * staging + 2 (reserved + 1) + 2 <= 32.
 * queue + staging + 4 (reserved + 1) <= 256.
 
-Here reserved is the number of credits outstanding plus the accepted beats
-that are not yet reflected in the pointer, staging and queue counts. The new
-credit itself is the "+ 1". A beat takes at most one pointer per lane and
-posts at most four records, which gives the pointer and queue terms.
+Here reserved is the number of live credits outstanding plus the accepted
+beats that are not yet reflected in the pointer, staging and queue counts.
+Stale credits (below) are not reserved. The new credit itself is the "+ 1". A
+beat takes at most one pointer per lane and posts at most four records, which
+gives the pointer and queue terms.
 
 The staging term follows from the drain rate. Consider n beats of four
 records each entering staging on consecutive edges. Staging can be empty when
@@ -404,6 +414,17 @@ bursts of several beats with three or four records each are slowed.
 The pointer term needs at most 7 + 2 + 1 = 10 pointers per lane at full rate,
 because a beat takes its pointers two edges after its capture.
 
+A BIST run overwrites the FIFOs and contexts that backed the credits held by
+the fabric, so every credit outstanding when BIST starts becomes stale. The
+stale credits stay in the outstanding count, which `CREDIT_LIMIT` and the
+`CREDITS` register see, and the reserved counts are cleared. Every beat that
+arrives while stale credits remain is discarded, counted in `DISCARDS` and
+retires one stale credit, whether it arrives during BIST, during the sweep
+after it or after `init_done`. Credits are interchangeable, so the first beats
+after BIST start are the discarded ones (Vienne-ERE model checking, finding
+F6). A beat that arrives with no credit outstanding is discarded and counted
+as well, and retires nothing.
+
 6.2 Free-line credits
 ---------------------
 
@@ -416,12 +437,15 @@ the protocol and is discarded.
 
 While BIST runs, the FIFOs belong to the march controller. Pushes are
 discarded and still decrement `outstanding`, and no credit is granted. When
-BIST ends the FIFOs, prefetch registers and return queues are emptied, and
-credits resume up to 32 - `outstanding`. Credits granted before BIST are never
-granted twice, so late pushes on them cannot overflow a FIFO (Vienne-ERE
-design review, case C3).
-The buffer manager resets its credit count with the engine and initializes
-its pool again around BIST.
+BIST ends the FIFOs, prefetch registers, return queues and fresh-pointer
+registers are emptied, and credits resume up to 32 - `outstanding`. Credits
+granted before BIST are never granted twice, so late pushes on them cannot
+overflow a FIFO (Vienne-ERE design review, case C3).
+
+The buffer manager resets its credit count with the engine. BIST does not
+reset it. The manager keeps the credits it holds through BIST, pushes nothing
+while BIST runs and initializes its pool again after BIST is done, before it
+answers those credits from the new pool.
 
 6.3 Completion credits
 ----------------------
@@ -460,9 +484,9 @@ counter (named as in the register map) that counts them.
      - the beat is processed at the parser's index
      - none
      - `FRAMING_ERRORS`
-   * - bad CRC on a fragment of an open packet
-     - flag set at the fragment's stop piece, reported with the packet's
-       record
+   * - bad CRC verdict at a fragment's stop piece
+     - flag set on the packet if the fragment was not dropped, reported with
+       the packet's record
      - `crc_error`
      - `CRC_ERRORS`
    * - non-first fragment whose sequence differs from the expected one
@@ -487,28 +511,30 @@ counter (named as in the register map) that counts them.
      - not written, the count keeps the bytes written, and no later piece of
        the packet is written
      - `length_error`
-     - `LENGTH_ERRORS`, once per packet
+     - `LENGTH_ERRORS`, once per packet at that piece
    * - beat without a fabric credit
      - discarded
      - none
      - `DISCARDS`
-   * - beat while BIST runs or during the sweep after it
-     - discarded, and its credit retires
+   * - beat while BIST runs, or while stale credits remain (section 6.1)
+     - discarded, and a stale credit retires
      - none
      - `DISCARDS`
 
 The continuation pieces of a dropped fragment see a closed context and are
-dropped without a count. A dropped fragment has no CRC or sequence check and
-is counted in `DROPS` only. A dropped or unwritten piece returns its fresh
-pointer (section 5.3), which closes the pointer leak of case C2 in the
-Vienne-ERE design review.
+dropped without a count. A dropped fragment has no sequence check and sets no
+flag. Its CRC verdict is still taken at its stop piece, and a bad one is
+counted in `CRC_ERRORS`, so that counter counts every fragment with a bad CRC.
+A dropped or unwritten piece returns its fresh pointer (section 5.3), which
+closes the pointer leak of case C2 in the Vienne-ERE design review.
 
-A fabric that loses fragments of a context is caught by the continuous
-sequence (Vienne-ERE design review, case C1). If the loss ends an open packet
-without its last fragment and the next fragment is a first one, the packet is
-posted truncated. If the next fragment is a non-first one, it fails the sequence
-check and its packet is flagged, because a gap of 1 to 31 fragments never
-matches the expected value.
+A fabric that loses fragments of a context is caught by the continuous sequence
+(Vienne-ERE design review, case C1). If the loss ends an open packet without
+its last fragment and the next fragment is a first one, the packet is posted
+truncated. If the next fragment is a non-first one, it fails the sequence check
+and its packet is flagged, because a gap of 1 to 31 fragments never matches the
+expected value. A gap of 32 fragments, which takes two lost cells in a row, is
+not seen (Vienne-ERE interface document, section 3).
 
 
 8. Reset and initialization
@@ -541,9 +567,11 @@ counts with the engine, and the buffer manager initializes its pool. The port
 behaviour during and right after reset is given in the Vienne-ERE interface
 document, section 9.
 
-The register and `cq_credit` port registers have no reset. The registers that
-hold a request or a credit pulse behind them are reset by the early reset, so
-a transfer in cycle 1 is kept and served when the internal reset ends.
+The register and `cq_credit` port registers have no reset. The register
+that holds a request behind them and the completion credit counter are reset
+by the early reset, so a request or credit sent in cycle 1 or 2 is kept and
+served when the internal reset ends (Vienne-ERE interface document,
+section 9).
 
 The initialization sweep runs after every reset and after every BIST run. In
 step k (0 to 15) lane l writes context 4k + l into all four copies of its row
@@ -573,38 +601,50 @@ controller makes it sticky in cycle t + 2. The collar adds no register to any
 functional path, and the select is driven by one register, `bist_select` in
 `ere_registers`, which is the case-analysis point of the modes (section 11).
 
-The run length per group is listed below. March C- makes 10 operations per
-word, and each controller adds a few cycles per element for read latency and
-address turnaround (estimate).
+A controller issues one operation per cycle in march order and compares each
+read one cycle after it, while the next operations go on. The write of an
+address follows its read by one cycle, so no address is read on the edge at
+which it is written. A group of N words takes its 10N operations plus six
+cycles, 10N + 6 in all, as listed below.
 
-===========  ======  =============  ==========================================
-Group        Words   Operations     Cycles from start to done (estimate)
-===========  ======  =============  ==========================================
-Context      64      640            about 660
-Free line    32      320            about 340
-Completion   128     1,280          about 1,300
-===========  ======  =============  ==========================================
+===========  ======  =============  =======================
+Group        Words   Operations     Cycles, start to done
+===========  ======  =============  =======================
+Context      64      640            646
+Free line    32      320            326
+Completion   128     1,280          1,286
+===========  ======  =============  =======================
 
-The run ends when all three controllers are done, so the completion group
-sets the count, far inside the bound of 20,000 cycles. The measured count is
-in the run record of the bench's BIST run.
+The three groups run in parallel and the run ends when all are done, so the
+completion group sets the run length. The bench's BIST run measured
+`BIST_CYCLES` at 1,286, far inside the bound of 20,000 cycles. The context and
+free-line figures follow from the same count.
 
 BIST is started through the register port, only while the engine is disabled,
-initialized and idle (the Vienne-ERE interface document, section 10). A start
-clears `init_done`, flushes the parser and CRC cell state and holds fabric
-credits off. At the end `bist_select` falls, the FIFOs are emptied, free-line
-credits resume (section 6.2) and the sweep runs again. A BIST run overwrites
-the free lines held by the FIFOs and the contexts, so it belongs to
-initialization.
+initialized and idle (Vienne-ERE interface document, section 10.3). A start
+flushes the parser and CRC cell state and holds fabric credits off, and the
+fabric credits then outstanding become stale (section 6.1). A packet open at
+the start is abandoned without a record, and its lines return to the buffer
+manager's pool when the manager initializes it again. At the end `bist_select`
+falls, the FIFOs are emptied, free-line credits resume (section 6.2) and the
+sweep runs again. A BIST run overwrites the free lines held by the FIFOs and
+the contexts, so it belongs to initialization. The event counters are not
+cleared by BIST.
+
+The readiness that the register port shows in `STATUS[0]`, and that enable and
+BIST start are judged on, is the sweep's `init_done` gated by `bist_select`.
+It is low from the edge that accepts a BIST start until the sweep after the
+run is done, because `bist_select` covers the run and the sweep clears
+`init_done` when it starts.
 
 
 10. Scan
 ========
 
 All flops are in 16 chains, balanced so that the longest chain is at most 5%
-longer than the shortest. The plan's 6,700 flops give about 420 flops per
-chain, which shifts in about 4.2 us at 100 MHz (estimate). `scan_in` and
-`scan_out` are on the south edge.
+longer than the shortest. The 7,903 flops of the trial netlist give 493 or 494
+flops per chain, which shift in about 4.9 us at 100 MHz (trial figure).
+`scan_in` and `scan_out` are on the south edge.
 
 Flops are mapped to `DFFHQN` cells at synthesis and replaced by `SDFH` scan
 cells after floorplan. Chains are stitched by location after global placement
@@ -685,18 +725,33 @@ replaced by the run records).
 12.1 Outline
 ------------
 
-The outline is a rectangle 1.25 times as tall as it is wide, fixed at RTL
-freeze from the synthesized area with every flop counted as its scan version,
-at 53% utilization (cell and macro area over core area). The first estimate
-is 6,500 um2 of cells with scan flops and 4,720 um2 of macros (16 x 234.1 +
-4 x 102.1 + 2 x 280.9 um2). That gives a core of 11,220 / 0.53 = 21,170 um2,
-which is 130.1 um wide and 162.7 um tall (estimate). Sizing without the scan
-cells would start placement about 2.5 points above 53% (Vienne-ERE design
-review, finding m4).
+The outline is a rectangle 1.25 times as tall as it is wide. The flow sizes
+the core from the synthesized area with every flop counted as `SDFHx1`, at 53%
+utilization (cell and macro area over core area), and leaves a margin of
+1.08 um between core and die on every side. Sizing without the scan cells
+would start placement about 2.5 points above 53% (Vienne-ERE design review,
+finding m4).
+
+The figures of the first synthesis of the trial netlist are listed below.
+They are trial figures, and the outline is not frozen.
+
+==========================================  ===================================
+Item                                        Trial value
+==========================================  ===================================
+Cells after synthesis                       42,987
+Synthesized area, macros included           9,978 um2
+Flops, counted as `SDFHx1`                  7,903
+Cell area with scan flops                   6,005 um2
+Macro area                                  4,716 um2
+Core, x by y                                1.080 to 128.088 by 1.080 to
+                                            160.380 um (127.008 x 159.300 um)
+Die                                         129.168 x 161.460 um
+Utilization before taps                     52.99%
+==========================================  ===================================
 
 A keep-out of 20 um (x) by 24 um (y) at the northeast corner blocks placement
 and M1 to M7 for the chip's process and voltage monitor. M8 and M9 power may
-cross it. It takes 480 um2, 2.3% of the core.
+cross it. It takes 480 um2, 2.4% of the trial core.
 
 12.2 Context array
 ------------------
@@ -720,10 +775,11 @@ Each macro has a halo of 1.08 um (four rows), and neighbours are flush halo
 to halo. The channels are 16.2 um wide. The array is 4 x 8.36 + 2 x 16.2 +
 2 x 1.08 = 68.0 um wide and 4 x 28 + 3 x 2.16 = 118.5 um tall between macro
 edges (70.2 x 120.6 um with the outer halos). Its east halo ends at least
-14 um west of the keep-out, so the array is placed at about x = 26.9 to
-94.9 um in core coordinates. Its top halo abuts the FIFO row, which places it
-at about y = 25.2 to 143.7 um. No standard-cell row narrower than 14 um is
-left beside a macro.
+14 um west of the keep-out and of the completion macros' halo, and its top
+halo abuts the FIFO row. In the trial floorplan the array's macro edges lie at
+x = 20.4 to 88.4 um and y = 22.4 to 141.1 um in die coordinates (118.7 um
+tall once the rows are snapped to the placement grid). No standard-cell row
+narrower than 14 um is left beside a macro.
 
 12.3 Free-line, completion and control
 --------------------------------------
@@ -734,8 +790,9 @@ pins facing the channel between them. The row abuts the array's halo, so no
 sliver row is left between them (Vienne-ERE design review, finding m6).
 
 The two completion macros sit on the east side in the southern half, set
-back about 10 um from the edge so that the east pins keep both M4 and M6 and
-the staging buffer and `cq_*` registers sit between them and the edge.
+back from the edge by a halo and one 14 um row (15.1 um from the core edge in
+the trial floorplan), so that the east pins keep both M4 and M6 and the
+staging buffer and `cq_*` registers sit between them and the edge.
 Macros keep orientations R0, MY, MX or R180, because their pins must face a
 channel on M4.
 
@@ -746,17 +803,17 @@ beside the `rst_n` pin on the south edge.
 ---------
 
 Pins are placed on M4 and M6 on the east and west edges and on M5 and M7 on
-the north and south edges. The pin counts against the edge length and the
-tracks of the allowed layers (M4 and M5 at 48 nm pitch, M6 and M7 at 64 nm)
-are listed below.
+the north and south edges. The pin counts against the edge length of the
+trial die and the tracks of the allowed layers (M4 and M5 at 48 nm pitch, M6
+and M7 at 64 nm) are listed below.
 
 =====  =====  ===========  ===============  ===============  ==============
 Edge   Pins   Length (um)  Tracks, layer 1  Tracks, layer 2  Tracks used
 =====  =====  ===========  ===============  ===============  ==============
-West   515    162.7        3,390 (M4)       2,542 (M6)       8.7%
-North  271    110.1        2,294 (M5)       1,720 (M7)       6.8%
-East   814    138.7        2,890 (M4)       2,167 (M6)       16.1%
-South  36     130.1        2,710 (M5)       2,033 (M7)       0.8%
+West   515    161.5        3,364 (M4)       2,523 (M6)       8.7%
+North  271    109.2        2,274 (M5)       1,706 (M7)       6.8%
+East   814    137.5        2,864 (M4)       2,148 (M6)       16.2%
+South  36     129.2        2,691 (M5)       2,018 (M7)       0.8%
 =====  =====  ===========  ===============  ===============  ==============
 
 The north and east lengths exclude the keep-out. The east edge is the densest,
@@ -772,8 +829,9 @@ tracks. The power straps over the array take about 160 of them (section 12.6),
 and the plan caps them at 260, which leaves at least 1,590 tracks. The nets
 that must cross the array from west to east are the 512-bit beat and the S3
 results of the four lanes (about 300 nets), about 810 in all, or about half of
-the free tracks. Part of the beat may pass south of the array, where the 24.1
-um below the array's halo offer about 500 M4 and 370 M6 tracks. The placement
+the free tracks. Part of the beat may pass south of the array, where the
+20.3 um below the array's halo in the trial floorplan offer about 420 M4 and
+310 M6 tracks. The placement
 run of the trial netlist gives the usage (see the run records).
 
 12.6 Power grid
@@ -784,30 +842,30 @@ and M9 mesh, with the block pins on M9. Only M8 and M9 cross the keep-out.
 Each macro gets M5 straps over its M4 supply pins.
 
 The first estimate of power is 35 mW for the macros (16 and 4 at 1.5 mW, 2 at
-2.5 mW, all active) and about 25 mW for the cells, 60 mW in all, or about
-2.8 W/mm2 over the core. At the typical supply of 0.7 V this is 86 mA per rail
-and 4.05 uA/um2, and 3% per rail allows 21 mV. Each level of the grid carries
-its straps' current to the crossings with the level above. A strap of pitch p
-per net fed at crossings L apart drops J p r L^2 / 8, where J is the current
-density and r the strap's resistance per um. The levels are listed below with
-resistances from the platform's extraction figures (M8 taken as M7, so all are
-estimates).
+2.5 mW, all active) and about 25 mW for the cells, 60 mW in all, or about 3.0
+W/mm2 over the trial core. At the typical supply of 0.7 V this is 86 mA per
+rail and 4.24 uA/um2, and 3% per rail allows 21 mV. Each level of the grid
+carries its straps' current to the crossings with the level above. A strap of
+pitch p per net fed at crossings L apart drops J p r L^2 / 8, where J is the
+current density and r the strap's resistance per um. The levels are listed
+below with resistances from the platform's extraction figures (M8 taken as M7,
+so all are estimates).
 
 =========  ====  ==========  ==============  ==========  ===========  ========
 Layer      Dir   Width (um)  Pitch/net (um)  r (ohm/um)  Fed every    Drop
 =========  ====  ==========  ==============  ==========  ===========  ========
 M1 + M2    H     0.018       0.54            27.9        2.16 (M5)    0.04 mV
-M5         V     0.12        2.16            3.86        14.0 (M6)    0.83 mV
-M6         H     0.544       14.0            0.70        10.8 (M7)    0.58 mV
-M7         V     0.544       10.8            0.74        21.6 (M8)    1.88 mV
-M8         H     1.0         21.6            0.40        21.6 (M9)    2.04 mV
+M5         V     0.12        2.16            3.86        14.0 (M6)    0.87 mV
+M6         H     0.544       14.0            0.70        10.8 (M7)    0.61 mV
+M7         V     0.544       10.8            0.74        21.6 (M8)    1.98 mV
+M8         H     1.0         21.6            0.40        21.6 (M9)    2.14 mV
 M9         V     1.0         21.6            pins        none         none
 =========  ====  ==========  ==============  ==========  ===========  ========
 
-The sum, 5.4 mV (0.8%), holds for the average density. The macros are local
+The sum, 5.6 mV (0.8%), holds for the average density. The macros are local
 hot spots (the FIFOs at about 14.7 W/mm2, the completion macros at 8.9 and
 the context macros at 6.4), which multiply the drop of the lower levels by up
-to about 5. That gives about 13 mV (1.9%) at a FIFO, inside the 3%. Extra
+to about 5. That gives about 14 mV (2.0%) at a FIFO, inside the 3%. Extra
 metal goes on M7 to M9, never on M6 over the array. The sparse M6 pitch of
 14 um per net still crosses every 28 um context macro twice with each net. The
 `signoff ir` run at the workload's activity replaces this estimate.
