@@ -54,7 +54,8 @@
       "+test=reset",
       "+test=registers",
       "+test=drops",
-      "+test=random"
+      "+test=random",
+      "+test=bist_fault +memory_fault"
     ]
   },
   "spec": "doc/specification.rst",

@@ -62,6 +62,10 @@ Completion consumer   Grants ``cq_credit`` pulses up to a window of outstanding
 Register driver       Issues ``reg_req`` pulses, back to back where a run asks
                       for it, and requires ``reg_ack`` exactly three cycles
                       after each request.
+Macros                The own models of the three register files. With
+                      ``+memory_fault`` every instance reads bit 0 as 0, which
+                      gives the BIST a failing macro in every group. Without it
+                      they behave as in the specification, section 5.
 ====================  ===========================================================
 
 3. Reference model
@@ -150,11 +154,17 @@ Run                     Stimulus and checks                                     
                         activity for power.
 ``bist``                BIST right after initialization while the manager still      R3, R4,
                         owes pointers. Traffic, then BIST with an enable write and   C3, m2
-                        two beats on older credits during the march (no line write,
-                        no fail bit, ``DISCARDS`` up by 2). Enable during the sweep
-                        is refused. Traffic again on the new pool, with sequence
-                        numbers that run on. Packets left open at BIST are
-                        abandoned, so their later fragments are dropped.
+                        the fabric holding eight credits. Beats on those older
+                        credits are sent during the march, while the sweep waits
+                        for pointers, and after the first new credit. Every one is
+                        discarded, writes no line, sets no fail bit and counts in
+                        ``DISCARDS``. Enable during the sweep is refused. Traffic
+                        again on the new pool, with sequence numbers that run on.
+                        Packets left open at BIST are abandoned, so their later
+                        fragments are dropped.
+``bist_fault``          With ``+memory_fault``, BIST after initialization must set   none
+                        all 22 bits of ``BIST_FAIL`` and ``BIST_STATUS`` fail, and
+                        the sweep must still complete.
 ``same_context``        Two contexts at full rate, one context with random gaps,     none
                         three contexts with late credits. Fragments of up to 40
                         and 120 bytes, so pieces of one context meet within a beat
@@ -167,7 +177,16 @@ Run                     Stimulus and checks                                     
                         last and the next packet's first fragment. Truncation.
                         Idle chunks at chunk 0, 4 and 15. A beat without credit in
                         mid-cell. ``fab_sop`` on the wrong beats. Non-first
-                        fragment on a closed context across two beats.
+                        fragment on a closed context across two beats. For each
+                        of the 32 residue bits and four shifts, 20 first-and-last
+                        fragments whose CRC field leaves the residue off in
+                        exactly that bit after the shift, ending at every chunk
+                        of a beat after starting at every earlier chunk of the
+                        beat or in an earlier beat. All 64 contexts open a packet,
+                        take a
+                        sequence error, a CRC error, a truncation and a further
+                        error, four cells apart, with each context's chunk moved
+                        by one per step so that every flag meets every lane.
 ``credits_freeline``    Slow buffer manager (one push per 12 cycles per lane): the   none
                         FIFOs run empty, and credits throttle the fabric. Then
                         full speed again.
@@ -179,20 +198,38 @@ Run                     Stimulus and checks                                     
                         register read and a ``cq_credit`` pulse in the first cycle
                         after ``rst_n`` rises (the read returns the reset value of
                         ``CREDIT_LIMIT``, the credit is held), counters cleared,
-                        then traffic.
+                        then traffic. A second reset in mid-traffic with a write
+                        of ``0xA5C33C5A`` to ``TRUNCATIONS`` in the first cycle,
+                        read back after the internal reset.
 ``registers``           Enable and BIST start refused before initialization. Ten     R4
                         back-to-back requests with read after write, unmapped and
                         read-only addresses. Limit 0 grants nothing. BIST start
                         refused while enabled and while records are queued.
-                        ``DISCARDS`` written one cycle before, in and after the
-                        cycle in which it counts.
-``drops``               3,000 beats with a quarter of the fragments non-first on     C2
-                        closed contexts, with a pool of 800 lines, so that one
-                        lost pointer per drop would empty it.
+                        ``DISCARDS`` written with ``0x5A53C3AF`` one cycle
+                        before, in and after the cycle in which it counts, so
+                        that the increment carries out of the low four bits.
+``drops``               Dropped one-chunk pieces in all four lanes for one, two,     C2
+                        three and four beats in a row, then beats without payload,
+                        then a cell of written one-chunk packets that takes the
+                        returned pointers. Then 60 cells with a drop or a write
+                        chosen per chunk. Then 3,000 beats with a quarter of the
+                        fragments non-first on closed contexts, with a pool of 800
+                        lines, so that one lost pointer per drop would empty it.
 ``random``              4,000 beats over eight contexts with random CRC and          none
                         sequence errors, stray fragments, idle chunks, pauses and
                         late credits.
 ======================  ===========================================================  ==========
+
+The CRC field errors of the ``errors`` run are computed at start-up. A change
+of the CRC field changes the final register by a linear map of the change, and
+column i of that map is the register after the four bytes of bit i, started
+from zero. With shift s the register also runs over s chunks of zeros, which
+is the form in which a check at the end of the beat sees a fragment that stops
+s chunks earlier. The bench inverts each map over GF(2) by Gauss-Jordan
+elimination and checks, for every bit and shift, that the field change moves
+the shifted residue by exactly that bit. Each change is therefore a bad CRC
+that differs from a good one in a single bit of the compare, in whichever of
+the four forms the engine compares.
 
 The cycle in which a counter write meets an increment is found by the bench
 itself. It reads ``DISCARDS`` in every cycle around one discarded beat, and
@@ -231,44 +268,105 @@ The bench is built and run on the RTL as follows, from the repository root.
        rtl/ere_pkg.sv rtl/*.sv sim/models/*.v \
        tb/ere_fabric.sv tb/ere_ledger.sv tb/ere_reference.sv tb/vienne_ere_tb.sv
    obj_dir/Vvienne_ere_tb +test=workload
+   obj_dir/Vvienne_ere_tb +test=bist_fault +memory_fault
 
 8. Results on the RTL
 =====================
 
 The runs were built from the RTL with Verilator 5.046 and run at the default
-period of 0.909 ns. The results are listed below. The wall times are those of
-the simulation alone, without the build.
+period of 0.909 ns. The results are listed below. Beats are the accepted beats
+since the last reset, as ``BEATS`` reads at the end of the run, and records are
+the completion records checked over the whole run.
 
-======================  =======  ========  ==========  ======
-Run                     Cycles   Beats     Records     Result
-======================  =======  ========  ==========  ======
-``workload``            10,379   10,240    988         pass
-``bist``                4,338    1,400     156         pass
-``same_context``        2,821    2,200     383         pass
-``errors``              797      608       23          pass
-``credits_freeline``    2,397    720       108         pass
-``credits_completion``  2,584    876       1,815       pass
-``reset``               1,757    800       210         pass
-``registers``           933      448       123         pass
-``drops``               3,137    3,000     707         pass
-``random``              4,836    4,000     489         pass
-======================  =======  ========  ==========  ======
+===================================  =======  ========  ==========  ======
+Run                                  Cycles   Beats     Records     Result
+===================================  =======  ========  ==========  ======
+``workload``                         10,382   10,240    1,006       pass
+``bist``                             4,364    1,400     166         pass
+``same_context``                     2,824    2,200     394         pass
+``errors``                           3,551    2,240     2,711       pass
+``credits_freeline``                 2,404    720       112         pass
+``credits_completion``               2,637    900       1,840       pass
+``reset``                            2,347    400       252         pass
+``registers``                        903      448       101         pass
+``drops``                            3,861    3,336     1,446       pass
+``random``                           4,889    4,000     493         pass
+``bist_fault`` (``+memory_fault``)   1,364    0         0           pass
+===================================  =======  ========  ==========  ======
 
-All ten runs together take about 1.2 s. The figures were ``beats_per_cycle``
-1.0, ``latency_cycles`` 5 and ``bist_cycles`` 1,286. In the
-``credits_completion`` run the queue reached 253 entries, staging 19 entries
-and the fabric credits 15. Every run also passed with eight other seeds.
+All eleven runs together take about 1.4 s of simulation. The figures were
+``beats_per_cycle`` 1.0, ``latency_cycles`` 5 and ``bist_cycles`` 1,286. In
+the ``credits_completion`` run the queue reached 253 entries, staging 19
+entries and the fabric credits 15. In the ``bist`` run eight beats were sent
+on credits granted before BIST (two during the march, one while the sweep
+waited for pointers and five after the first new credit), and ``DISCARDS``
+read 8. Every run also passed with the eight seeds 2 to 9
+(``+verilator+seed+N``).
 
 The checks were seen to fail on faulty designs. Eight single-operator changes
 in copies of the parser, CRC checker, context update, credit and register units
 were each reported as ``BENCH FAIL`` by several runs. Two more, in the
 free-line unit, stopped the simulation through the RTL's own assertions.
+Without ``+memory_fault`` the ``bist_fault`` run fails on the clear fail map,
+and with ``+memory_fault`` the ``workload`` run fails on its first records.
+Before the RTL discarded beats on credits granted before BIST, the ``bist``
+run failed at the first such beat after the march.
 
-9. Not covered
-==============
+9. Mutants
+==========
 
-The bench cannot inject a macro fault, so a BIST fail bit is only checked to
-stay clear. The scan chains are not exercised here, because they are stitched
-after placement. The free-line order allowance of six places and the pointer
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic, and the runs must catch 26 and 14 of them. A mutant is caught
+when a run fails or hangs. The survivors of an earlier draw, and of the
+counter rewrite that followed it, are listed below with the test that was
+added for each.
+
+=============================================  ===============================================  ==================
+Survivor                                       Behaviour that no run showed                     Test added (run)
+=============================================  ===============================================  ==================
+``ere_crc``, lane compare bit 18 stuck at 0    a bad CRC whose compare value differs from the   residue flips with
+                                               good one in a single bit                         shifts (``errors``)
+``ere_sram_freeline`` lane 2, BIST mismatch    a failing macro                                  ``bist_fault``
+stuck at 0
+``ere_registers``, held write data bit 15      a write held across reset                        second reset
+stuck at 1                                                                                      (``reset``)
+``ere_context``, table flag                    a sequence error on context 40 read back from    flags on every
+``sequence_error`` of context 40 stuck at 0    the table                                        context (``errors``)
+``ere_freeline`` lane 1, return queue head     two entries in the return queue of lane 1        return bursts
+never advanced                                                                                  (``drops``)
+``ere_registers``, ``DISCARDS`` bit 15 stuck   a carry out of the low four bits of              carried writes
+at 1 on a carry                                ``DISCARDS``                                     (``registers``)
+=============================================  ===============================================  ==================
+
+Residue flips without a shift did not catch the CRC mutant. The shifted flips
+of section 5, which cover the four forms of a check made at the end of the
+beat, caught it.
+
+The final draw gave 28 of 30 mutants caught over all modules and
+19 of 20 in control logic. The survivors that remain hold a clock
+gate open, and are not caught by any run. They are listed below.
+
+============================================  ===================================================
+Survivor                                      Reason
+============================================  ===================================================
+``ere_clock_gate`` ``test_enable`` stuck at   The gate also opens in cycles without a beat that
+1, at the gate of the parser lane registers   follow a beat whose lane 0 was not valid. The lane
+                                              registers then reload descriptors that no valid
+                                              bit covers, so no output changes.
+``ere_parser`` gate enable stuck at 1         As above.
+(``reset || beat_valid`` term, or the
+``lanes[0].valid`` term)
+============================================  ===================================================
+
+A counter gate enable stuck at 1 (``TRUNCATIONS``) survived the earlier draw
+for the same reason, since the open gate reloads the value the counter holds.
+The sign-off proof has since shown it to change no output.
+
+10. Not covered
+===============
+
+The scan chains are not exercised here, because they are stitched after
+placement. The free-line order allowance of six places and the pointer
 balance allowance of eight pointers are bounds on the return queues and
-prefetch registers, not exact counts.
+prefetch registers, not exact counts. A macro fault is injected only as one
+stuck bit in every macro at once.

@@ -57,8 +57,9 @@ package ere_fabric;
     endfunction
 
     // Payload and pad keep the random fill. The CRC covers header, payload and pad.
+    // A non-zero flip is XORed into the CRC field as it stands.
     function void add_fragment(int context_id, bit first, bit last, int sequence_id,
-                               int length, bit bad_crc = 0);
+                               int length, bit bad_crc = 0, logic [31:0] flip = '0);
       int          start;
       int          chunks;
       logic [31:0] crc;
@@ -71,6 +72,7 @@ package ere_fabric;
       crc = ~crc;
       if (bad_crc)
         crc ^= 32'd1 << $urandom_range(31, 0);
+      crc ^= flip;
       put_word(start + 16 * chunks - 4, crc);
       used += chunks;
     endfunction

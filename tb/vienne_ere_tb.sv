@@ -39,6 +39,17 @@ module vienne_ere_tb;
   localparam int REQUEST_HELD     = 1;
   localparam int REQUEST_DROPPED  = 2;
 
+  localparam int PROBE_NONE       = 0;
+  localparam int PROBE_READ       = 1;
+  localparam int PROBE_WRITE      = 2;
+
+  // Held across reset into TRUNCATIONS, with both levels in both halves
+  localparam logic [31:0] PROBE_DATA = 32'hA5C3_3C5A;
+
+  // Written into DISCARDS as it counts. The increment carries out of bit 3,
+  // and the two values give every upper bit both levels.
+  localparam logic [31:0] DISCARDS_WRITE [2] = '{32'h5A53_43AF, 32'hA5AC_BC5F};
+
   localparam int FAILURE_LIMIT    = 20;
 
   // ---------------------------------------------------------------------------
@@ -202,6 +213,9 @@ module vienne_ere_tb;
   int             monitor_queue_max;
   int             monitor_staging_max;
 
+  // CRC field flips, per shift and residue bit
+  logic [31:0]    residue_flip [4][32];
+
   // Reset
   bit             reset_active;
   longint         reset_fall;
@@ -221,10 +235,11 @@ module vienne_ere_tb;
     $display("run %s: %0d cycles, %0d records checked, %0d lines in use, credits peak %0d",
              test_name, cycle, records_received, ledger.lines_in_use, credit_peak);
     $display("counters: beats %0d pieces %0d packets %0d drops %0d crc %0d length %0d sequence %0d truncations %0d discards %0d framing %0d",
-             reference.counter[BEATS], reference.counter[PIECES], reference.counter[PACKETS],
-             reference.counter[DROPS], reference.counter[CRC_ERRORS], reference.counter[LENGTH_ERRORS],
-             reference.counter[SEQUENCE_ERRORS], reference.counter[TRUNCATIONS],
-             reference.counter[DISCARDS], reference.counter[FRAMING_ERRORS]);
+             $unsigned(reference.counter[BEATS]), $unsigned(reference.counter[PIECES]),
+             $unsigned(reference.counter[PACKETS]), $unsigned(reference.counter[DROPS]),
+             $unsigned(reference.counter[CRC_ERRORS]), $unsigned(reference.counter[LENGTH_ERRORS]),
+             $unsigned(reference.counter[SEQUENCE_ERRORS]), $unsigned(reference.counter[TRUNCATIONS]),
+             $unsigned(reference.counter[DISCARDS]), $unsigned(reference.counter[FRAMING_ERRORS]));
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -732,7 +747,7 @@ module vienne_ere_tb;
       source.remaining[c] = 0;
   endfunction
 
-  task automatic reset_engine(int low_cycles, bit probe, output int probe_id);
+  task automatic reset_engine(int low_cycles, int probe, output int probe_id);
     probe_id     = 0;
     rst_n        = 1'b0;
     reset_active = 1;
@@ -745,14 +760,17 @@ module vienne_ere_tb;
     for (int i = 0; i < low_cycles; i++) begin
       @(ticked);
       // A request while reset is asserted must be ignored.
-      if (probe && i == low_cycles / 2)
+      if (probe != PROBE_NONE && i == low_cycles / 2)
         void'(register_issue(1'b0, REG_ID, 0, REQUEST_DROPPED));
     end
     rst_n        = 1'b1;
     reset_active = 0;
-    if (probe) begin
-      // Register read and completion credit in the first cycle after rst_n rises
-      probe_id = register_issue(1'b0, REG_CREDIT_LIMIT, 0, REQUEST_HELD);
+    if (probe != PROBE_NONE) begin
+      // Register request and completion credit in the first cycle after rst_n rises
+      if (probe == PROBE_WRITE)
+        probe_id = register_issue(1'b1, REG_COUNTERS + 12'(4 * TRUNCATIONS), PROBE_DATA, REQUEST_HELD);
+      else
+        probe_id = register_issue(1'b0, REG_CREDIT_LIMIT, 0, REQUEST_HELD);
       drive_request(request_queue.pop_front());
       cq_credit        = 1'b1;
       consumer_credits = 1;
@@ -761,7 +779,7 @@ module vienne_ere_tb;
 
   task automatic bring_up(bit enable);
     int unused;
-    reset_engine(8, 0, unused);
+    reset_engine(8, PROBE_NONE, unused);
     wait_cycles(4);
     wait_status(STATUS_INIT_DONE, 1'b1, 3000, "initialization after reset");
     register_expect(REG_ID, ID_VALUE, '1, "identification");
@@ -834,9 +852,9 @@ module vienne_ere_tb;
 
   // Fragment of a directed cell, numbered from the context's running sequence
   function automatic void fragment(fabric_cell cell_buffer, int c, bit first, bit last, int length,
-                                   bit bad_crc = 0, int skip = 0);
+                                   bit bad_crc = 0, int skip = 0, logic [31:0] flip = '0);
     source.sequence_next[c] += 5'(skip);
-    cell_buffer.add_fragment(c, first, last, source.sequence_next[c], length, bad_crc);
+    cell_buffer.add_fragment(c, first, last, source.sequence_next[c], length, bad_crc, flip);
     source.sequence_next[c] += 5'd1;
   endfunction
 
@@ -919,7 +937,8 @@ module vienne_ere_tb;
   // The buffer manager holds its pushes during the march, apart from a short
   // window in which it pushes pointers that the FIFOs must discard. It starts
   // a new pool once done is read, with the credits that it still owes.
-  task automatic run_bist(bit probe_r4, bit hold_after, output int bist_cycles);
+  task automatic run_bist(bit probe_r4, bit hold_after, logic [31:0] expect_fail,
+                          output int bist_cycles);
     int          start_id;
     int          polls [$];
     int          id;
@@ -989,8 +1008,8 @@ module vienne_ere_tb;
     if (probe_r4 && register_value[control_read][0] !== 1'b0)
       fail("enable written during BIST was accepted");
 
-    register_expect(REG_BIST_STATUS, 32'h1, 32'hF, "BIST status after the march");
-    register_expect(REG_BIST_FAIL, 32'h0, 32'h3F_FFFF, "BIST fail map");
+    register_expect(REG_BIST_STATUS, expect_fail != 0 ? 32'h3 : 32'h1, 32'hF, "BIST status after the march");
+    register_expect(REG_BIST_FAIL, expect_fail, 32'h3F_FFFF, "BIST fail map");
     register_read(REG_BIST_CYCLES, value);
     bist_cycles = int'(value);
     if (int'(value) < int'(done_edge - start_edge) - 2 || int'(value) > int'(done_edge - start_edge) + 2)
@@ -1025,13 +1044,14 @@ module vienne_ere_tb;
   task automatic run_bist_test();
     int          figure;
     int          again;
+    int          stale;
 
     // Review C3: BIST right after initialization while the manager still owes pointers
     manager_gap = 6;
     bring_up(0);
     if (manager_owed[0] == 0)
       fail("the buffer manager owed no pointers when BIST started");
-    run_bist(0, 0, figure);
+    run_bist(0, 0, 32'h0, figure);
     $display("FIGURE bist_cycles %0d", figure);
     wait_status(STATUS_INIT_DONE, 1'b1, 3000, "initialization after BIST");
     manager_gap = 1;
@@ -1044,17 +1064,26 @@ module vienne_ere_tb;
     traffic(600, 6000);
     fabric_send = 0;
     wait_cycles(20);
-    if (fabric_credits.size() < 2)
-      fail("the fabric holds fewer than two credits before BIST");
+    if (fabric_credits.size() < 4)
+      fail("the fabric holds fewer than four credits before BIST");
     drain("before BIST");
     check_counters("before BIST");
     disable_engine();
-    run_bist(1, 1, again);
+    stale = fabric_credits.size();
+    run_bist(1, 1, 32'h0, again);
     $display("second BIST: %0d cycles", again);
+    stale -= 2;
 
     // Review R4: the two beats count as discards and changed nothing else
     register_expect(REG_COUNTERS + 12'(4 * DISCARDS), 32'(reference.counter[DISCARDS]), '1,
                     "discards during BIST");
+
+    // A beat on an older credit while the sweep waits for pointers is discarded
+    bist_beats = 1;
+    while (bist_beats > 0)
+      @(ticked);
+    stale -= 1;
+    register_expect(REG_STATUS, 32'd0, 32'd1, "initialization done with the pointers held");
 
     // Enable during the sweep is refused
     register_write(REG_CONTROL, 32'd1);
@@ -1063,11 +1092,32 @@ module vienne_ere_tb;
     manager_hold = 0;
     wait_status(STATUS_INIT_DONE, 1'b1, 3000, "initialization after BIST");
 
-    // Review R3: traffic again on the new pool
+    // The other older credits are used after the first new credit, and
+    // their beats are discarded as well
     enable_engine();
+    while (fabric_credits.size() <= stale)
+      @(ticked);
+    bist_beats = stale;
+    while (bist_beats > 0)
+      @(ticked);
+    wait_cycles(12);
+    register_expect(REG_COUNTERS + 12'(4 * DISCARDS), 32'(reference.counter[DISCARDS]), '1,
+                    "discards on credits from before BIST");
+
+    // Review R3: traffic again on the new pool
     fabric_send = 1;
     traffic(800, 8000);
     final_checks("after BIST");
+  endtask
+
+  // Every macro reads bit 0 as 0 under +memory_fault, so every fail bit is set.
+  task automatic run_bist_fault();
+    int figure;
+    bring_up(0);
+    run_bist(0, 0, 32'h3F_FFFF, figure);
+    wait_status(STATUS_INIT_DONE, 1'b1, 3000, "initialization after a failing BIST");
+    if (!$test$plusargs("memory_fault"))
+      fail("run bist_fault needs +memory_fault");
   endtask
 
   task automatic run_same_context();
@@ -1215,7 +1265,67 @@ module vienne_ere_tb;
     fragment(cell_buffer, 12, 1, 1, 150);
     fragment(cell_buffer, 13, 0, 0, 40);
     send_cell(cell_buffer);
+    wait_until_quiet(4000, "closed context");
+
+    send_residue_errors();
+    wait_until_quiet(8000, "one-bit residue errors");
+    send_table_flags();
     final_checks("errors");
+  endtask
+
+  // A CRC field that leaves the residue wrong in exactly one bit, for every
+  // bit and shift, with fragments that end at every chunk of a beat after
+  // starting at each chunk of the same beat or in an earlier beat
+  task automatic send_residue_errors();
+    fabric_cell cell_buffer;
+    int         layout [$];
+    int         c;
+    layout = '{1, 1, 1, 1, 2, 2, 3, 1, 4, 0,
+               1, 2, 2, 3, 1, 1, 4, 2, 0,
+               7, 5, 4, 0};
+    c = 0;
+    for (int shift = 0; shift < 4; shift++) begin
+      for (int b = 0; b < 32; b++) begin
+        cell_buffer = new();
+        foreach (layout[i]) begin
+          if (layout[i] == 0) begin
+            send_cell(cell_buffer);
+            cell_buffer = new();
+          end else begin
+            fragment(cell_buffer, c, 1, 1, length_of_chunks(layout[i]), 1'b0, 0,
+                     residue_flip[shift][b]);
+            c = (c + 1) % 64;
+          end
+        end
+      end
+    end
+  endtask
+
+  // Sequence and CRC flags and truncations on all 64 contexts. Each step is
+  // four cells after the one before on the same context, so the flags come
+  // back through the live-value table and not through the bypass. The chunk
+  // of a context moves by one per step, so each flag meets every lane.
+  task automatic send_table_flags();
+    fabric_cell cell_buffer;
+    int         c;
+    for (int step = 0; step < 6; step++) begin
+      for (int group = 0; group < 4; group++) begin
+        cell_buffer = new();
+        for (int i = 0; i < 16; i++) begin
+          c = 16 * group + (i + step) % 16;
+          case (step)
+            0: fragment(cell_buffer, c, 1, 0, $urandom_range(8, 1));
+            1: fragment(cell_buffer, c, 0, 0, $urandom_range(8, 1), 1'b0, 1 + c % 30);
+            2: fragment(cell_buffer, c, 0, 0, $urandom_range(8, 1), 1'b1);
+            3: fragment(cell_buffer, c, 1, 0, $urandom_range(8, 1));
+            4: fragment(cell_buffer, c, 0, 0, $urandom_range(8, 1), 1'(c % 2), c % 2 == 0 ? 5 : 0);
+            default: fragment(cell_buffer, c, 0, 1, $urandom_range(8, 1));
+          endcase
+        end
+        send_cell(cell_buffer);
+      end
+    end
+    wait_until_quiet(4000, "flags on every context");
   endtask
 
   task automatic run_credits_freeline();
@@ -1315,7 +1425,7 @@ module vienne_ere_tb;
     wait_cycles(700);
     fabric_auto   = 0;
     consumer_withhold = 1;
-    reset_engine(10, 1, probe);
+    reset_engine(10, PROBE_READ, probe);
 
     // Review R2: the read and the completion credit of the first cycle are served
     register_wait(probe);
@@ -1328,6 +1438,23 @@ module vienne_ere_tb;
     consumer_withhold = 0;
     enable_engine();
     traffic(800, 8000);
+    drain("reset");
+
+    // A write held across a second reset, into a counter that no traffic moves
+    fabric_budget = 100000;
+    fabric_auto   = 1;
+    fabric_send   = 1;
+    wait_cycles(100);
+    fabric_auto   = 0;
+    reset_engine(3, PROBE_WRITE, probe);
+    register_wait(probe);
+    reference.counter[TRUNCATIONS] = int'(PROBE_DATA);
+    register_expect(REG_COUNTERS + 12'(4 * TRUNCATIONS), PROBE_DATA, '1,
+                    "TRUNCATIONS written in the first cycle after reset");
+    wait_status(STATUS_INIT_DONE, 1'b1, 3000, "initialization after the second reset");
+    check_counters("after the second reset");
+    enable_engine();
+    traffic(400, 8000);
     final_checks("reset");
   endtask
 
@@ -1340,7 +1467,7 @@ module vienne_ere_tb;
 
     // Enable and BIST start refused while the sweep waits for pointers
     manager_hold = 1;
-    reset_engine(8, 0, probe);
+    reset_engine(8, PROBE_NONE, probe);
     wait_cycles(12);
     register_write(REG_CONTROL, 32'd1);
     register_expect(REG_CONTROL, 32'd0, 32'd1, "enable before initialization");
@@ -1438,11 +1565,11 @@ module vienne_ere_tb;
           if (i == 0)
             uncredited_beats = 1;
           if (i == offset - 1 + shift)
-            void'(register_issue(1'b1, REG_COUNTERS + 12'(4 * DISCARDS), 32'h0000_1000));
+            void'(register_issue(1'b1, REG_COUNTERS + 12'(4 * DISCARDS), DISCARDS_WRITE[shift > -1]));
           @(ticked);
         end
         wait_cycles(8);
-        reference.counter[DISCARDS] = shift > 0 ? 32'h1000 : 32'h1001;
+        reference.counter[DISCARDS] = shift > 0 ? DISCARDS_WRITE[1] : DISCARDS_WRITE[shift > -1] + 1;
         register_expect(REG_COUNTERS + 12'(4 * DISCARDS), 32'(reference.counter[DISCARDS]), '1,
                         $sformatf("DISCARDS written %0d cycles from its increment", shift));
       end
@@ -1462,8 +1589,48 @@ module vienne_ere_tb;
     source.stray_percent = 25;
     pool_size            = 800;
     bring_up(1);
+    send_return_bursts();
     traffic(3000, 12000);
     final_checks("drops");
+  endtask
+
+  // Dropped one-chunk pieces in every lane for one to four beats in a row,
+  // then beats without payload, then written pieces that take the returned
+  // pointers. A mixed phase follows with drops and writes chosen per chunk.
+  task automatic send_return_bursts();
+    fabric_cell cell_buffer;
+    int         c;
+    c = 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int burst = 1; burst <= 4; burst++) begin
+        cell_buffer = new();
+        for (int i = 0; i < 4 * burst; i++)
+          cell_buffer.add_fragment($urandom_range(63, 0), 1'b0, 1'($urandom), $urandom_range(31, 0),
+                                   $urandom_range(8, 1));
+        send_cell(cell_buffer);
+        cell_buffer = new();
+        for (int i = 0; i < 16; i++) begin
+          fragment(cell_buffer, c, 1, 1, $urandom_range(8, 1));
+          c = (c + 1) % 64;
+        end
+        send_cell(cell_buffer);
+      end
+    end
+    for (int n = 0; n < 60; n++) begin
+      cell_buffer = new();
+      for (int i = 0; i < 16; i++) begin
+        if ($urandom_range(1, 0)) begin
+          cell_buffer.add_fragment($urandom_range(63, 0), 1'b0, 1'($urandom), $urandom_range(31, 0),
+                                   $urandom_range(8, 1));
+        end else begin
+          fragment(cell_buffer, c, 1, 1, $urandom_range(8, 1));
+          c = (c + 1) % 64;
+        end
+      end
+      send_cell(cell_buffer);
+    end
+    wait_until_quiet(4000, "return queue bursts");
+    check_pointer_balance("return queue bursts");
   endtask
 
   task automatic run_random();
@@ -1483,6 +1650,65 @@ module vienne_ere_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // CRC field errors that move the residue by exactly one bit
+  // ---------------------------------------------------------------------------
+  // A change e of the CRC field changes the final register by M e, where
+  // column i of M is the register after the four bytes of bit i from zero.
+  // Shift s also runs the register over s zero chunks, the form in which an
+  // engine that checks at the end of the beat sees a fragment that stops s
+  // chunks earlier. Gauss-Jordan on the columns gives, for each bit b, the e
+  // whose shifted residue difference is exactly bit b.
+  function automatic logic [31:0] advance_zero_chunks(logic [31:0] state, int chunks);
+    for (int i = 0; i < 16 * chunks; i++)
+      state = check_crc_byte(state, 8'd0);
+    return state;
+  endfunction
+
+  function automatic void build_residue_flips(int shift);
+    logic [31:0] column [32];
+    logic [31:0] source_bits [32];
+    logic [31:0] swap;
+    logic [31:0] state;
+    int          pivot;
+    for (int i = 0; i < 32; i++) begin
+      state = '0;
+      for (int b = 0; b < 4; b++)
+        state = check_crc_byte(state, 8'((32'd1 << i) >> (8 * b)));
+      column[i]      = advance_zero_chunks(state, shift);
+      source_bits[i] = 32'd1 << i;
+    end
+    for (int b = 0; b < 32; b++) begin
+      pivot = -1;
+      for (int i = b; i < 32; i++)
+        if (pivot < 0 && column[i][b])
+          pivot = i;
+      if (pivot < 0) begin
+        fail($sformatf("CRC field map is singular at bit %0d", b));
+        return;
+      end
+      swap = column[b];      column[b]      = column[pivot];      column[pivot]      = swap;
+      swap = source_bits[b]; source_bits[b] = source_bits[pivot]; source_bits[pivot] = swap;
+      for (int i = 0; i < 32; i++) begin
+        if (i != b && column[i][b]) begin
+          column[i]      ^= column[b];
+          source_bits[i] ^= source_bits[b];
+        end
+      end
+    end
+    for (int b = 0; b < 32; b++)
+      residue_flip[shift][b] = source_bits[b];
+  endfunction
+
+  // Payload length that fills exactly n chunks
+  function automatic int length_of_chunks(int chunks);
+    int low;
+    low = 16 * chunks - 23;
+    if (low < 1)
+      low = 1;
+    return $urandom_range(16 * chunks - 8, low);
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Model self-test: every generated fragment leaves the CRC residue
   // ---------------------------------------------------------------------------
   function automatic void self_test();
@@ -1498,6 +1724,22 @@ module vienne_ere_tb;
         crc = check_crc_byte(crc, cell_buffer.bytes[i]);
       if ((crc == RESIDUE) != (trial % 5 != 4))
         fail($sformatf("model self-test: CRC residue 0x%08h for a fragment of %0d bytes", crc, length));
+    end
+
+    // Each residue flip leaves exactly its own bit wrong after its shift
+    for (int shift = 0; shift < 4; shift++) begin
+      build_residue_flips(shift);
+      for (int b = 0; b < 32; b++) begin
+        cell_buffer = new();
+        length = $urandom_range(248, 1);
+        cell_buffer.add_fragment(b, 1, 1, b, length, 1'b0, residue_flip[shift][b]);
+        crc = 32'hFFFF_FFFF;
+        for (int i = 0; i < 16 * fragment_chunks(length); i++)
+          crc = check_crc_byte(crc, cell_buffer.bytes[i]);
+        if (advance_zero_chunks(crc ^ RESIDUE, shift) != 32'd1 << b)
+          fail($sformatf("model self-test: residue flip of bit %0d, shift %0d gives 0x%08h",
+                         b, shift, crc));
+      end
     end
   endfunction
 
@@ -1574,6 +1816,7 @@ module vienne_ere_tb;
     case (test_name)
       "workload":           run_workload();
       "bist":               run_bist_test();
+      "bist_fault":         run_bist_fault();
       "same_context":       run_same_context();
       "errors":             run_errors();
       "credits_freeline":   run_credits_freeline();

@@ -18,6 +18,11 @@ module fakeregfile_64x64 (
 
   integer bit_index;
 
+  // Fault injection for the BIST run
+  reg stuck_low;
+
+  initial stuck_low = $test$plusargs("memory_fault");
+
   // Masked write
   always @(posedge wclk) begin
     if (wen_in) begin
@@ -36,7 +41,7 @@ module fakeregfile_64x64 (
       if (wen_in && waddr_in == raddr_in)
         rdata_out <= {64{1'bx}};
       else
-        rdata_out <= memory[raddr_in];
+        rdata_out <= memory[raddr_in] & ~{{63{1'b0}}, stuck_low};
     end
   end
 
