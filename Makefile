@@ -7,6 +7,7 @@ PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 CONFIG  := signoff/vienne_ere.toml
 
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: all ci bench mutants early checks model signoff lint clean-signoff
 

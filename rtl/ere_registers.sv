@@ -113,7 +113,7 @@ module ere_registers
     end
   end
 
-  assign access       = !reset && (held_valid || req_s0);
+  assign access       = !reset && !early_reset && (held_valid || req_s0);
   assign access_write = held_valid ? held_write : we_s0;
   assign access_word  = held_valid ? held_word : addr_s0[11:2];
   assign access_data  = held_valid ? held_data : wdata_s0;

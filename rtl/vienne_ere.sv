@@ -49,7 +49,6 @@ module vienne_ere
   logic reset_capture;
   logic early_reset;
   logic reset_stage;
-  logic reset_stage_delayed;
   logic reset_parser;
   logic reset_crc;
   logic reset_context;
@@ -66,6 +65,15 @@ module vienne_ere
   end
 
   assign early_reset = ~reset_capture;
+
+  // Outputs stay low, and the register port stays in reset, from the first
+  // edge that sees rst_n low until the units themselves have been reset, so a
+  // reset of one cycle leaves no transfer half done.
+  logic output_reset;
+  logic register_reset;
+
+  assign output_reset   = early_reset | reset_stage | reset_top;
+  assign register_reset = reset_stage | reset_registers;
 
   always_ff @(posedge clk) begin
     reset_stage      <= early_reset;
@@ -366,7 +374,7 @@ module vienne_ere
 
   ere_registers u_registers (
     .clk                (clk),
-    .reset              (reset_registers),
+    .reset              (register_reset),
     .early_reset        (early_reset),
     .scan_en            (scan_en),
     .req_s0             (reg_req_s0),
@@ -446,7 +454,7 @@ module vienne_ere
   // Output port registers
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (early_reset) begin
+    if (output_reset) begin
       fab_credit <= 1'b0;
       fl_credit  <= '0;
       reg_ack    <= 1'b0;

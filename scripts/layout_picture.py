@@ -1,0 +1,64 @@
+# =============================================================================
+# layout_picture.py: placement picture coloured by unit
+# =============================================================================
+# klayout -zz -r scripts/layout_picture.py -rd boxes=BOXES -rd png=PNG [-rd width=PIXELS]
+
+import klayout.db as db
+import klayout.lay as lay
+
+colours = {
+    "die": 0x000000, "keepout": 0xd02020, "macro": 0x404040, "tap": 0xb0b0b0,
+    "u_parser": 0x1f77b4, "u_crc": 0x17becf, "u_context": 0xff7f0e, "u_freeline": 0x2ca02c,
+    "u_write": 0x9467bd, "u_completion": 0x8c564b, "u_credit": 0xe377c2,
+    "u_registers": 0xbcbd22, "u_bist_context": 0x7f7f7f, "u_bist_freeline": 0x7f7f7f,
+    "u_bist_completion": 0x7f7f7f, "top": 0xd8d8d8,
+}
+
+layout = db.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("picture")
+layers = {}
+
+
+def layer_of(name):
+    if name not in layers:
+        layers[name] = layout.layer(len(layers) + 1, 0, name)
+    return layers[name]
+
+
+layer_of("top")
+
+with open(globals()["boxes"]) as handle:
+    for line in handle:
+        kind, unit, x0, y0, x1, y1 = line.split()
+        box = db.DBox(float(x0), float(y0), float(x1), float(y1))
+        if kind == "die":
+            top.shapes(layer_of("die")).insert(db.DPath([db.DPoint(box.left, box.bottom),
+                                                        db.DPoint(box.right, box.bottom),
+                                                        db.DPoint(box.right, box.top),
+                                                        db.DPoint(box.left, box.top),
+                                                        db.DPoint(box.left, box.bottom)], 0.3))
+        elif kind in ("keepout", "macro", "tap"):
+            top.shapes(layer_of(kind)).insert(box)
+        else:
+            top.shapes(layer_of(unit if unit in colours else "top")).insert(box)
+
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
+view.show_layout(layout, False)
+for name, index in layers.items():
+    properties = lay.LayerPropertiesNode()
+    properties.source = f"{list(layers).index(name) + 1}/0"
+    properties.fill_color = colours.get(name, 0xd62728)
+    properties.frame_color = colours.get(name, 0xd62728)
+    properties.dither_pattern = 1 if name in ("macro", "keepout") else 0
+    properties.width = 1
+    view.insert_layer(view.end_layers(), properties)
+
+view.max_hier()
+view.zoom_fit()
+width = int(globals().get("width", "800"))
+view.save_image(globals()["png"], width, int(width * 1.28))
