@@ -28,8 +28,9 @@ export CONSTRAINTS_DIR  = $(PROJECT_DIR)/constraints
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
-# The slow corner sets the mapping. The stock adder map and ABC's own pass in
-# synth are left out, because they gave slow carry chains at this clock.
+# The slow corner sets the mapping. Arithmetic is left to the flow's ABC pass
+# with its delay target, without the stock adder map or synth's own ABC pass,
+# and SLVT cells are offered alongside LVT and RVT.
 export SYNTH_HDL_FRONTEND     = slang
 export CORNER                 = WC
 export ABC_CLOCK_PERIOD_IN_PS = 909

@@ -2,10 +2,6 @@
 # check_floorplan.tcl: placed design against floorplan and scan targets
 # =============================================================================
 
-# Reads CHECK_DB (.odb, or .def with the flow's LEFs) and CHECK_START_DB, the
-# database at the end of floorplanning, with the flow's settings in the
-# environment. Prints one PASS or FAIL line per target and exits 1 on a miss.
-
 set failures 0
 proc verdict {name ok detail} {
     global failures
@@ -89,7 +85,7 @@ if {$keepout eq ""} {
             lappend inside [$inst getName]
         }
     }
-    verdict keepout [expr {[llength $inside] == 0}] "[llength $inside] instances inside [lrange $inside 0 2]"
+    verdict keepout [expr {[llength $inside] == 0}] "[llength $inside] instances inside [join [lrange $inside 0 2]]"
 
     set covered {}
     foreach obstruction [$block getObstructions] {
@@ -105,7 +101,7 @@ if {$keepout eq ""} {
             lappend missing $layer
         }
     }
-    verdict keepout [expr {[llength $missing] == 0}] "routing obstructions missing on {$missing}"
+    verdict keepout [expr {[llength $missing] == 0}] "routing obstructions on M1 to M7, missing: [join $missing]"
 
     set wired {}
     foreach net [$block getNets] {
@@ -117,7 +113,7 @@ if {$keepout eq ""} {
             }
         }
     }
-    verdict keepout [expr {[llength $wired] == 0}] "supply wiring on M1 to M7 inside: [lsort -unique $wired]"
+    verdict keepout [expr {[llength $wired] == 0}] "supply wiring on M1 to M7 inside: [join [lsort -unique $wired]]"
 }
 
 # -----------------------------------------------------------------------------
