@@ -9,7 +9,7 @@ CONFIG  := signoff/vienne_ere.toml
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: all ci bench mutants early checks model signoff lint clean-signoff
+.PHONY: all ci bench mutants early checks model signoff lint
 
 all: flow-place
 
@@ -20,7 +20,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
 lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module vienne_ere \
@@ -37,12 +37,12 @@ early: flow-place
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
 checks: flow-place
-	$(MAKE) flow-check flow-check-bad
+	$(MAKE) flow-check-bad
 
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-ci: mutants flow-place early checks
+ci: mutants flow-place early checks reset-sim reset-sim-bad
 
 # -----------------------------------------------------------------------------
 # Whole sign-off

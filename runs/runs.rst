@@ -1,0 +1,34 @@
+.. ============================================================================
+.. runs.rst: table of flow runs
+.. ============================================================================
+
+Vienne-ERE Runs
+===============
+
+Each row is one run of the flow on the commit named. Setup figures are at the
+slow corner (SS, 0.63 V, 100 C) and hold figures at the fast corner, in the
+``func`` mode, from each mode's own SDC. Placement figures use ideal clocks and
+placement parasitics, and every figure rests on the typical-only macro views,
+so all of them are estimates until sign-off extraction.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - place_trial
+     - 7d67eba
+     - detailed placement
+     - -42.1
+     - -72.3
+     - -13.2
+     - not routed
+     - not routed
+     - 7,158.8
