@@ -650,7 +650,7 @@ module vienne_ere_tb;
   end
 
   // ===========================================================================
-  // Scenario helpers
+  // Scenario tasks
   // ===========================================================================
   task automatic wait_cycles(int count);
     repeat (count) @(ticked);
