@@ -32,7 +32,9 @@ foreach name {CHECK_DB CHECK_START_DB UTILIZATION_TARGET KEEPOUT_WIDTH KEEPOUT_H
 
 if {[file extension $::env(CHECK_DB)] eq ".def"} {
     read_lef $::env(TECH_LEF)
-    read_lef $::env(SC_LEF)
+    foreach lef $::env(SC_LEF) {
+        read_lef $lef
+    }
     foreach lef $::env(ADDITIONAL_LEFS) {
         read_lef $lef
     }
@@ -295,6 +297,30 @@ verdict chains [expr {[llength $broken] == 0 && $outside == 0 && [llength $plain
                       $spread <= $::env(SCAN_BALANCE_PCT)}] \
     [format "%d chains of %d to %d flops (%.1f%%), %d scan flops outside, %d plain flops, %s" \
         [llength $lengths] $shortest $longest $spread $outside [llength $plain] [lrange $broken 0 1]]
+
+# -----------------------------------------------------------------------------
+# Threshold mix
+# -----------------------------------------------------------------------------
+# The specification allows SLVT on at most 25% of the cells; taps, fill and
+# decaps are not counted.
+set counted 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [$master isFiller] || [$master isEndCap] ||
+        [string match "TAPCELL*" $name] || [string match "DECAP*" $name] ||
+        [string match "FILLER*" $name]} {
+        continue
+    }
+    incr counted
+    if {[string match "*_ASAP7_75t_SL" $name]} {
+        incr slvt
+    }
+}
+set share [expr {$counted > 0 ? 100.0 * $slvt / $counted : 0.0}]
+verdict vt [expr {$counted > 0 && $share <= 25.0}] \
+    [format "%d of %d cells SLVT (%.1f%%), limit 25%%" $slvt $counted $share]
 
 # -----------------------------------------------------------------------------
 # Routing layers

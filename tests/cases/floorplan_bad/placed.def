@@ -212,9 +212,10 @@ ROW ROW_173 asap7sc7p5t 1080 47790 FS DO 701 BY 1 STEP 54 0 ;
 ROW ROW_174 asap7sc7p5t 1080 48060 N DO 701 BY 1 STEP 54 0 ;
 ROW ROW_175 asap7sc7p5t 1080 48330 FS DO 701 BY 1 STEP 54 0 ;
 ROW ROW_176 asap7sc7p5t 1080 48600 N DO 701 BY 1 STEP 54 0 ;
-COMPONENTS 2 ;
+COMPONENTS 3 ;
 - u_fifo fakeregfile_32x46 + FIXED ( 5000 20000 ) E ;
 - u_flop DFFHQNx1_ASAP7_75t_L + PLACED ( 2160 1080 ) N ;
+- u_fast INVx1_ASAP7_75t_SL + PLACED ( 4320 1080 ) N ;
 END COMPONENTS
 PINS 3 ;
 - clk + NET clk + DIRECTION INPUT + USE SIGNAL
