@@ -7,6 +7,7 @@ PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 CONFIG  := signoff/vienne_ere.toml
 
 include flow/flow.mk
+include flow/route.mk
 include scripts/checks.mk
 
 .PHONY: all ci bench mutants early checks model signoff lint
@@ -47,5 +48,9 @@ ci: mutants flow-place early checks reset-sim reset-sim-bad
 # -----------------------------------------------------------------------------
 # Whole sign-off
 # -----------------------------------------------------------------------------
-signoff:
-	signoff run $(CONFIG) --out build/signoff/vienne_ere
+# The command's verdict is kept while the own scripts run after it.
+signoff: flow-final
+	mkdir -p build/signoff
+	signoff run $(CONFIG) --out build/signoff/vienne_ere; echo $$? > build/signoff/status
+	$(MAKE) flow-check scan-shift reset-sim
+	test "$$(cat build/signoff/status)" = 0

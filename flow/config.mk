@@ -86,3 +86,5 @@ export SCAN_BALANCE_PCT              = 5
 # -----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+include $(dir $(lastword $(MAKEFILE_LIST)))backend.mk

@@ -7,9 +7,9 @@ design  = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/results/asap7/vienne_ere/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/vienne_ere/base/6_final.odb"
-gds   = "build/flow/results/asap7/vienne_ere/base/6_final.gds"
+synth = "build/route/results/asap7/vienne_ere/base/1_2_yosys.v"
+odb   = "build/route/results/asap7/vienne_ere/base/6_final.odb"
+gds   = "build/route/results/asap7/vienne_ere/base/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

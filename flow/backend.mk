@@ -1,0 +1,25 @@
+# =============================================================================
+# backend.mk: clock tree, routing and finishing settings
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# Timing repair runs in POST_CTS_TCL once the SDC has been read again on the
+# built tree, so the stage's own repair is skipped.
+export PRE_CTS_TCL            = $(HOOKS_DIR)/cts.tcl
+export POST_CTS_TCL           = $(HOOKS_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export MACRO_CLOCK_OFFSET     = 40
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL  = $(HOOKS_DIR)/grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/post_grt.tcl
+
+# -----------------------------------------------------------------------------
+# Finishing
+# -----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(HOOKS_DIR)/final_report.tcl

@@ -1,0 +1,8 @@
+# =============================================================================
+# final_report.tcl: top supply layers before the final analysis
+# =============================================================================
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+# These are the extraction rules' figures.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
