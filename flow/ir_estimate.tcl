@@ -1,0 +1,83 @@
+# =============================================================================
+# ir_estimate.tcl: static supply drop estimate on the placed database
+# =============================================================================
+
+set project [file normalize [file dirname [info script]]/..]
+set database $project/build/route/results/asap7/vienne_ere/base/3_place.odb
+if {[info exists ::env(PLACED_ODB)]} {
+    set database $::env(PLACED_ODB)
+}
+
+# -----------------------------------------------------------------------------
+# Typical libraries, database and constraints
+# -----------------------------------------------------------------------------
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+    foreach group {SEQ SIMPLE AO OA INVBUF} {
+        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*]
+    }
+}
+foreach macro {fakeregfile_64x64 fakeregfile_32x46 fakeregfile_128x64} {
+    read_liberty $lib_dir/$macro.lib
+}
+
+read_db $database
+read_sdc $project/constraints/func.sdc
+report_units
+
+# -----------------------------------------------------------------------------
+# Wire resistance
+# -----------------------------------------------------------------------------
+# Units are the Liberty's kohm per um. PSM multiplies by the layer's minimum
+# width (0.04 um on M8 and M9), so these give 0.336 and 0.356 ohm per square.
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Cell and macro power
+# -----------------------------------------------------------------------------
+# No workload activity exists yet. An activity of 0.15 on every net other than
+# the clock gives the cells the 25 mW of the power plan.
+set_power_activity -global -activity 0.15 -duty 0.5
+report_power
+
+# PSM adds the power given by set_pdnsim_inst_power to the instance's own
+# Liberty power, which is about 6 mW for a fakeregfile with its clock running.
+# Each macro therefore gets its budget less that Liberty power.
+set budget {fakeregfile_64x64 1.5e-3 fakeregfile_32x46 1.5e-3 fakeregfile_128x64 2.5e-3}
+set macro_total 0.0
+foreach cell [get_cells -filter "ref_name =~ fakeregfile*"] {
+    set watts [dict get $budget [get_property $cell ref_name]]
+    set liberty [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]
+    set_pdnsim_inst_power -inst [[sta::sta_to_db_inst $cell] getName] -power [expr {$watts - $liberty}]
+    set macro_total [expr {$macro_total + $watts}]
+}
+puts [format "IR_ESTIMATE macros %d, %.1f mW" [llength [get_cells -filter "ref_name =~ fakeregfile*"]] [expr {$macro_total * 1e3}]]
+
+# -----------------------------------------------------------------------------
+# Drop per rail
+# -----------------------------------------------------------------------------
+# Both nets have placed M9 block pins, and PSM feeds a net from its pin shapes
+# whenever it has any, so no -source_type is given.
+set_pdnsim_net_voltage -net VDD -voltage 0.7
+set_pdnsim_net_voltage -net VSS -voltage 0
+foreach net {VDD VSS} {
+    set pins 0
+    foreach bterm [[[ord::get_db_block] findNet $net] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                puts [format "IR_ESTIMATE %s source %s %.3f %.3f %.3f %.3f" $net [[$box getTechLayer] getName] \
+                    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+                    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+                incr pins
+            }
+        }
+    }
+    if {$pins == 0} {
+        error "$net has no block pins to feed it"
+    }
+    analyze_power_grid -net $net -voltage_file ir_$net.csv
+}
