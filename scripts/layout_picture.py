@@ -2,12 +2,15 @@
 # layout_picture.py: placement picture coloured by unit
 # =============================================================================
 # klayout -zz -r scripts/layout_picture.py -rd boxes=BOXES -rd png=PNG [-rd width=PIXELS]
+#   [-rd congestion=RPT]  (global-route congestion report: overflowing gcells in red)
+
+import re
 
 import klayout.db as db
 import klayout.lay as lay
 
 colours = {
-    "die": 0x000000, "keepout": 0xd02020, "macro": 0x404040, "tap": 0xb0b0b0,
+    "die": 0x000000, "keepout": 0xd02020, "congestion": 0xff0000, "macro": 0x404040, "tap": 0xb0b0b0,
     "u_parser": 0x1f77b4, "u_crc": 0x17becf, "u_context": 0xff7f0e, "u_freeline": 0x2ca02c,
     "u_write": 0x9467bd, "u_completion": 0x8c564b, "u_credit": 0xe377c2,
     "u_registers": 0xbcbd22, "u_bist_context": 0x7f7f7f, "u_bist_freeline": 0x7f7f7f,
@@ -42,6 +45,14 @@ with open(globals()["boxes"]) as handle:
             top.shapes(layer_of(kind)).insert(box)
         else:
             top.shapes(layer_of(unit if unit in colours else "top")).insert(box)
+
+# Overflowing gcells, drawn 2 um larger than they are so that they show
+if "congestion" in globals():
+    pattern = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)")
+    with open(globals()["congestion"]) as handle:
+        for match in pattern.finditer(handle.read()):
+            x0, y0, x1, y1 = (float(value) for value in match.groups())
+            top.shapes(layer_of("congestion")).insert(db.DBox(x0 - 1, y0 - 1, x1 + 1, y1 + 1))
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
