@@ -90,7 +90,8 @@ The findings on the first plan are listed below.
      - Array columns are organized by read port, so reads stay in their
        channel. Only the beat and the four S3 results (about 300 nets)
        cross, and part of the beat may pass south of the array.
-     - placement run of the trial netlist in runs/ (exists)
+     - global route after the clock tree (run record in runs/): 969 of
+       1,855 M6 tracks used at mid-array, overflow 40
    * - R8
      - The grid pitch was derived from the 35 mW of the macros alone.
        About 25 mW of cells brings the static drop to about 5%.
@@ -98,7 +99,10 @@ The findings on the first plan are listed below.
      - The grid is derived for 60 mW (about 3 W/mm2) and checked again at
        the workload's activity. Extra metal goes on M7 to M9, none on M6
        over the array.
-     - `signoff ir` (not run yet, it needs the routed design)
+     - static drop estimate on the placed trial (run record in runs/):
+       3.62 % on VDD and 3.81 % on VSS at two write-stage clock gates
+       before the tree, about 1.7 % elsewhere, so still open; `signoff ir`
+       on the routed design not run yet
    * - R9
      - `rst_n` reached the D input of every flop, so all 6,700 flops were
        port registers held to 45 ps of the mean clock, and the reset had
@@ -106,8 +110,9 @@ The findings on the first plan are listed below.
      - serious
      - `rst_n` is captured in one register beside its pin and distributed
        with a full cycle through registered fanout.
-     - `signoff clocks port_skew` (not run yet), reset paths in the
-       placement run of the trial netlist in runs/ (exists)
+     - reset paths on the placed trial (run record in runs/): `rst_n`
+       reaches one register, the fanout has 93 ps of slack at SS;
+       `signoff clocks port_skew` not run yet
    * - m1
      - A clock-gated register sees a synchronous reset only while its gate
        is open.
