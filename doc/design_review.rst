@@ -91,7 +91,8 @@ The findings on the first plan are listed below.
        channel. Only the beat and the four S3 results (about 300 nets)
        cross, and part of the beat may pass south of the array.
      - global route after the clock tree (run record in runs/): 969 of
-       1,855 M6 tracks used at mid-array, overflow 40
+       1,855 M6 tracks used at mid-array, overflow 40 (38 on M6) and 24,972
+       violations after the detailed router's first pass, so still open
    * - R8
      - The grid pitch was derived from the 35 mW of the macros alone.
        About 25 mW of cells brings the static drop to about 5%.

@@ -58,9 +58,13 @@ after three congestion iterations with the clock still unbuffered.
 3. Diagnosis
 ------------
 
-The array's M6 budget holds: the busiest cut uses about half of the tracks,
-against the 1,840 nets that the first plan would have sent across it
-(review finding R7). The overflow left is in 26 global-route cells, mostly at
-the north FIFO row and on two clock nets at single cells, and was left to the
-detailed router. Hold and setup after the tree are within 3 ps of met at both
+On average about half of the M6 tracks over the array are used at the busiest
+cut, against the 1,840 nets that the first plan would have sent across it
+(review finding R7). The overflow that remains is almost all on M6, over the
+back-to-back columns, the east column and the FIFO row, and the detailed
+router's first pass on these guides left 24,972 violations (run
+``route_first``). R7 is therefore not closed: the lanes' update logic sits
+south of the array instead of in the channels, so the macros' read data runs
+along and across the columns. Keeping each lane's logic in its channel is the
+next fix. Hold and setup after the tree are within 3 ps of met at both
 corners, with typical-only macro views, so they are estimates.

@@ -32,3 +32,48 @@ so all of them are estimates until sign-off extraction.
      - not routed
      - not routed
      - 7,158.8
+   * - route_first
+     - 60eae93
+     - clock tree (flow SDC)
+     - -2.6
+     - -2.7
+     - 12.2
+     - not routed
+     - not routed
+     - 8,240.4
+   * - route_first
+     - 60eae93
+     - global route, stock reserve (stopped)
+     - not timed
+     - not timed
+     - not timed
+     - 9,836 at pass 20
+     - not routed
+     - 8,240.4
+   * - route_first
+     - 60eae93
+     - global route, M6 reserve 5%
+     - not timed
+     - not timed
+     - not timed
+     - 40 (GRT-0116)
+     - not routed
+     - 8,240.4
+   * - route_first
+     - 60eae93
+     - detailed route, first pass (unfinished)
+     - not timed
+     - not timed
+     - not timed
+     - 40 (guides)
+     - 24,972 (router)
+     - 8,240.4
+   * - route_first
+     - 60eae93
+     - detailed route, first pass (stopped in the second)
+     - not timed
+     - not timed
+     - not timed
+     - 40 (GRT-0116)
+     - 24,972 router violations
+     - 8,240.4
