@@ -27,9 +27,3 @@ source $constraints/bist_select.tcl
 set_case_analysis 1 $bist_select_n
 
 source $constraints/interfaces.tcl
-
-# Scan ports reach only the chains' first SI pins and last flops, which shift
-# only while scan_en is 1. They carry nothing in this mode, so their chain-end
-# registers are not held to the port budgets.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
