@@ -35,7 +35,7 @@ source $::env(HOOKS_DIR)/clock_split.tcl
 
 set block [ord::get_db_block]
 set ::eco_corners [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : {slow fast}}]
-set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
 set eco_hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_HOLD_MARGIN)  : 15}]
 set eco_clock_slew   [expr {[info exists ::env(ECO_CLOCK_SLEW)]   ? $::env(ECO_CLOCK_SLEW)   : 60.0}]
 set eco_clock_sinks  [expr {[info exists ::env(ECO_CLOCK_SINKS)]  ? $::env(ECO_CLOCK_SINKS)  : 16}]
@@ -165,6 +165,14 @@ eco_figures spef
 # 2. Repair
 # -----------------------------------------------------------------------------
 set signatures [eco_signatures]
+# Every placed cell as routed, by name, with its master and location: the
+# cells that the repair leaves as they are stay where they are below.
+set placed_before {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set placed_before [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
+    }
+}
 
 # Far-reaching clock drivers first, then the repair. The resizer legalizes
 # each buffer that it inserts with the detailed placer, which must have run
@@ -182,12 +190,82 @@ eco_figures clock
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
 repair_design_helper
+# Setup gets 10 ps of margin for the re-route of the nets that the repair
+# changes, which it judges by their global-route estimates.
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 eco_figures repair
 
 regions_adopt
-detailed_placement
+# Only new and resized cells are legalized, with the unchanged cells near
+# them where they need room: every cell that the repair left with its master
+# and location, and that lies farther than a radius from every new or resized
+# cell, is locked while the detailed placer runs, so that its nets keep their
+# wires. Unlocked, the placer moved cells by up to 16 um (2,774 um in all) on
+# the routed database of run signoff_third, and 7,524 nets lost their wires
+# only for that. With every unchanged cell locked, the placer found no site
+# for three new clock buffers on a trial block; the radius then grows until
+# the placer succeeds.
+proc eco_unchanged {inst placed_before} {
+    set name [$inst getName]
+    return [expr {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed_before $name]
+        && [dict get $placed_before $name] eq "[[$inst getMaster] getName] [$inst getLocation]"}]
+}
+
+proc eco_legalize {placed_before} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set bin [expr {2 * $dbu}]
+    set changed {}
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed] && ![eco_unchanged $inst $placed_before]} {
+            lappend changed [$inst getBBox]
+        }
+    }
+    foreach radius {0 3 8 20} {
+        # Bins of 2 um that a changed cell's box, grown by the radius, touches.
+        set near [dict create]
+        set grow [expr {$radius * $dbu}]
+        foreach box $changed {
+            for {set bx [expr {([$box xMin] - $grow) / $bin}]} {$bx <= ([$box xMax] + $grow) / $bin} {incr bx} {
+                for {set by [expr {([$box yMin] - $grow) / $bin}]} {$by <= ([$box yMax] + $grow) / $bin} {incr by} {
+                    dict set near "$bx $by" 1
+                }
+            }
+        }
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {![eco_unchanged $inst $placed_before]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set free 0
+            if {$radius > 0} {
+                for {set bx [expr {[$box xMin] / $bin}]} {!$free && $bx <= [$box xMax] / $bin} {incr bx} {
+                    for {set by [expr {[$box yMin] / $bin}]} {!$free && $by <= [$box yMax] / $bin} {incr by} {
+                        set free [dict exists $near "$bx $by"]
+                    }
+                }
+            }
+            if {!$free} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        puts "ECO placement: [llength $changed] new or resized cells, radius $radius um, [llength $locked] unchanged cells locked"
+        set failed [catch {detailed_placement} message]
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        if {!$failed} {
+            return
+        }
+        puts "ECO placement: legalization failed at radius $radius um ($message)"
+    }
+    error "ECO legalization failed at every radius"
+}
+
+eco_legalize $placed_before
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
