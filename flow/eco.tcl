@@ -15,12 +15,12 @@
 #            violations, the worst register clock slew, cell area;
 #   repair   on ECO_DB with the parasitics of ECO_SPEF: a buffer for each
 #            cluster of far clock sinks (flow/clock_split.tcl), electrical
-#            repair, setup repair, hold
-#            repair at both corners with a margin, new cells into their lane
-#            regions, legalization; then the wires of every net whose pins
-#            or guides changed are removed, the global router routes the
-#            changed nets incrementally and the detailed router repairs the
-#            route; writes 5_2_route.odb.
+#            repair, setup repair, hold repair at both corners with a
+#            margin, new cells into their lane regions, legalization of the
+#            new and resized cells; then the global router routes the changed
+#            nets incrementally, nets that it ripped up without a change get
+#            their old guides back and keep their wires, and the detailed
+#            router routes the nets that lost theirs; writes 5_2_route.odb.
 #
 # The stage runs extract on the router's database, repair, and extract on
 # the result. Every figure line starts with "ECO " so that the stage's make
@@ -95,34 +95,69 @@ proc eco_cell_area {} {
 # -----------------------------------------------------------------------------
 # Nets whose pins or guides change
 # -----------------------------------------------------------------------------
-# A net's signature is the master, location and orientation of every
-# instance pin on it, and its global-route guides. The resizer removes the
-# wires of the nets that it changes itself. The incremental global route also
-# gives new guides to some nets that it did not change, and where such a net
-# kept its old wire the detailed router left pins unconnected (DRT-0206 on a
-# trial block). Every net whose signature differs after the repair therefore
-# loses its wire and is routed again.
-proc eco_signature {net} {
+# A net's pins are the master, location and orientation of every instance
+# pin on it. By the end of the incremental global route, the nets that the
+# repair changed and the nets of moved cells have lost their wires (on a
+# trial block no net with changed pins kept one); a net whose pins changed
+# and kept its wire would lose it here. The incremental global route also gives new
+# guides to nets whose pins did not change, when it rips them up to make room;
+# where such a net kept its old wire under its new guides, the detailed router
+# left pins unconnected (DRT-0206 on a trial block). On the routed database of
+# run signoff_third 7,788 nets were given new guides that way, against 746
+# that the repair changed, so those nets get their old guides back and keep
+# their wires.
+proc eco_pins {net} {
     set items {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         lappend items "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
     }
+    return [lsort $items]
+}
+
+proc eco_guides {net} {
+    set items {}
     foreach guide [$net getGuides] {
         set box [$guide getBox]
-        lappend items "[[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        set via [$guide getViaLayer]
+        lappend items [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "NULL" : [$via getName]}] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
     }
     return [lsort $items]
 }
 
-proc eco_signatures {} {
-    set signatures {}
+# The routed nets' pins and guides, as two dicts by net name.
+proc eco_snapshot {} {
+    set pins {}
+    set guides {}
     foreach net [[ord::get_db_block] getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            dict set signatures [$net getName] [eco_signature $net]
+            dict set pins [$net getName] [eco_pins $net]
+            dict set guides [$net getName] [eco_guides $net]
         }
     }
-    return $signatures
+    return [list $pins $guides]
+}
+
+proc eco_restore_guides {net guides} {
+    set tech [[ord::get_db] getTech]
+    $net clearGuides
+    foreach item $guides {
+        lassign $item layer via x0 y0 x1 y1 congested to_term jumper
+        set box [odb::Rect]
+        $box init $x0 $y0 $x1 $y1
+        set via_layer [expr {$via eq "NULL" ? "NULL" : [$tech findLayer $via]}]
+        set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer $box $congested]
+        if {$guide eq "NULL"} {
+            error "guide $item of net [$net getName] could not be restored"
+        }
+        $guide setIsConnectedToTerm $to_term
+        $guide setIsJumper $jumper
+    }
+    if {[eco_guides $net] ne [lsort $guides]} {
+        error "net [$net getName] did not get its guides back"
+    }
 }
 
 # -----------------------------------------------------------------------------
@@ -164,7 +199,7 @@ eco_figures spef
 # -----------------------------------------------------------------------------
 # 2. Repair
 # -----------------------------------------------------------------------------
-set signatures [eco_signatures]
+lassign [eco_snapshot] pins_before guides_before
 # Every placed cell as routed, by name, with its master and location: the
 # cells that the repair leaves as they are stay where they are below.
 set placed_before {}
@@ -274,13 +309,17 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # -----------------------------------------------------------------------------
 set lost 0
 set changed 0
-dict for {net_name signature} $signatures {
+set restored 0
+dict for {net_name pins} $pins_before {
     set net [$block findNet $net_name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
         incr lost
-    } elseif {[eco_signature $net] ne $signature} {
+    } elseif {[eco_pins $net] ne $pins} {
         odb::dbWire_destroy [$net getWire]
         incr changed
+    } elseif {[eco_guides $net] ne [dict get $guides_before $net_name]} {
+        eco_restore_guides $net [dict get $guides_before $net_name]
+        incr restored
     }
 }
 set unrouted 0
@@ -289,7 +328,7 @@ foreach net [$block getNets] {
         incr unrouted
     }
 }
-puts "ECO route: $lost nets lost their wires in the repair, $changed more changed pins or guides and lose theirs, $unrouted nets to route"
+puts "ECO route: $lost nets lost their wires in the repair, $changed more changed pins and lose theirs, $restored kept their wires and got their old guides back, $unrouted nets to route"
 
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
