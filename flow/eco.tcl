@@ -161,6 +161,64 @@ proc eco_restore_guides {net guides} {
 }
 
 # -----------------------------------------------------------------------------
+# Route
+# -----------------------------------------------------------------------------
+# The detailed router stopped once in the second iteration of this stage's
+# re-route with DRT-1231 (a pin without an access point in a worker's box),
+# on a scan input of a pointer register of the free-line unit. The route
+# therefore runs in a session of its own on the repaired database, and the
+# stage's make rule runs it again after such a stop, with the failing pins
+# listed in ECO_REROUTE: every net on those pins' cells loses its wire, so
+# that the router takes them up from their guides.
+if {$::env(ECO_STEP) eq "route"} {
+    set rerouted 0
+    if {[info exists ::env(ECO_REROUTE)] && [file exists $::env(ECO_REROUTE)]} {
+        set file [open $::env(ECO_REROUTE)]
+        foreach pin_name [split [string trim [read $file]] "\n"] {
+            set slash [string last "/" $pin_name]
+            set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "ECO_REROUTE names $pin_name, whose cell is not in the design"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr rerouted
+                }
+            }
+        }
+        close $file
+    }
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr unrouted
+        }
+    }
+    puts "ECO route: $rerouted nets on cells named in ECO_REROUTE lose their wires, $unrouted nets to route"
+    set route_args {}
+    append_env_var route_args dbProcessNode -db_process_node 1
+    append_env_var route_args OR_SEED -or_seed 1
+    append_env_var route_args OR_K -or_k 1
+    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+    append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 {*}$route_args
+    puts "ECO route: [drt::detailed_route_num_drvs] router violations left"
+    check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+    if {![design_is_routed]} {
+        error "the ECO left unrouted nets"
+    }
+
+    orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+    puts "ECO route written"
+    exit
+}
+
+# -----------------------------------------------------------------------------
 # Extract
 # -----------------------------------------------------------------------------
 if {$::env(ECO_STEP) eq "extract"} {
@@ -176,7 +234,7 @@ if {$::env(ECO_STEP) eq "extract"} {
     puts "ECO $::env(ECO_TAG) extracted"
     exit
 } elseif {$::env(ECO_STEP) ne "repair"} {
-    error "ECO_STEP is $::env(ECO_STEP), not extract or repair"
+    error "ECO_STEP is $::env(ECO_STEP), not extract, repair or route"
 }
 
 # -----------------------------------------------------------------------------
@@ -330,21 +388,5 @@ foreach net [$block getNets] {
 }
 puts "ECO route: $lost nets lost their wires in the repair, $changed more changed pins and lose theirs, $restored kept their wires and got their old guides back, $unrouted nets to route"
 
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 {*}$route_args
-puts "ECO route: [drt::detailed_route_num_drvs] router violations left"
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-    error "the ECO left unrouted nets"
-}
-
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_placed.odb
 puts "ECO repair written"
