@@ -12,19 +12,25 @@ Repair on the Routed Database
 ``flow/route.mk`` (``make flow-eco``; ``make flow-final`` and ``make
 signoff`` include it). The router's database is kept as ``5_2_drt.odb``, and
 the stage writes ``5_2_route.odb``, which fill and the final stage read. It
-runs three OpenROAD sessions:
+runs four OpenROAD sessions:
 
 #. ``extract`` on the router's database: OpenRCX with the platform's rules,
-   the SPEF written, and the figures before the repair.
-#. ``repair`` on the router's database with that SPEF read: clock gates and
-   tree buffers sized for their sinks' clock slew (``flow/clock_gates.tcl``),
+   the SPEF written, and the figures before the repair. This one is a file
+   target of its own, redone only when the route stage is.
+#. ``repair`` on the router's database with that SPEF read for each corner:
    far-reaching clock buffers given a buffer per sink cluster
    (``flow/clock_split.tcl``), slew and capacitance repair to 80% of the
-   library limits, setup repair with 5 ps of margin, hold repair at SS and FF
-   with 15 ps, new cells into their lane regions, legalization. Then every
-   net whose pins or global-route guides changed loses its wires, the global
-   router routes the changed nets incrementally, and the detailed router
-   repairs the route.
+   library limits, setup repair with 10 ps of margin (5 ps until commit
+   4ce89c4), hold repair at SS and FF with 15 ps, new cells into their lane
+   regions, and legalization of the new and resized cells only (every
+   unchanged cell farther than a radius from them is locked; the radius grows
+   from 0 to 20 um until the detailed placer succeeds). The global router
+   then routes the changed nets incrementally; nets that it ripped up without
+   a change get their old guides back and keep their wires. Writes
+   ``5_2_eco_placed.odb``.
+#. ``route`` on that database: the detailed router routes the nets without
+   wires. After a stop with DRT-1231 the make rule runs it again, at most
+   twice, with the failing pin's cell's nets unrouted (section 5).
 #. ``extract`` on the result, and the figures after.
 
 Each session prints its figures on lines that start with ``ECO``, and the
@@ -56,6 +62,17 @@ the stage's shape:
 * OpenSTA's fanout violation count stopped with signal 11
   (``CheckFanouts::check``), so the stage leaves fanout out of its figures;
   fanout is not a sign-off limit.
+
+* Legalization with every unchanged cell locked found no site for three of
+  ``gcd``'s new clock buffers (DPL-0036); with the cells within 3 um of the
+  changed ones free it succeeded. Hence the growing radius.
+* With the old guides given back to the nets that the incremental global
+  route had ripped up without a change (57 nets, with the setup repair left
+  out and hold repaired to 40 ps), the nets kept their wires, and the re-route
+  of the other 192 nets ended with no violation (63, 12, 7, 0): DRT-0206 did
+  not return.
+* A route session of its own on the repaired database, with one cell's nets
+  unrouted through ``ECO_REROUTE``, routed clean (67, 12, 10, 0).
 
 On ``gcd`` with a 20 ps clock slew limit, the complete stage added 10 clock
 buffers (worst register clock slew 28.2 to 11.1 ps), re-routed 276 nets and
@@ -166,3 +183,72 @@ guides to more nets than the repair touches (7,524 against 4,232 here), and
 every such net is routed again under the stage's rule; a narrower rule needs
 a check that the trial's DRT-0206 does not return. And the detailed router
 needs close to 30 GB here, so nothing large may run beside it.
+
+5. Second run on the same database
+----------------------------------
+
+The stage ran again on the router's database of run ``signoff_third``
+(``5_2_drt.odb``, kept in ``build``; the tree stage's inputs have changed
+since only by a shared procedure in ``flow/clock_gates.tcl`` that gives the
+same result, and a rebuild from a clean clone gave a bit-identical placed
+and tree database and the same global-route figures, -57.7 ps and +5.1 ps).
+The repair was the same as in section 4, with the changes of commits
+4ce89c4, 7330721 and b7f989a:
+
+* Legalization of the new and resized cells only: 644 cells, with 58,981
+  unchanged cells locked at a radius of 0 um, which succeeded (total
+  displacement 1,281.9 um, at most 17.2 um, all of it new or resized cells).
+  The nets whose wires the repair removed fell from 4,232 to 746.
+* The incremental global route ripped up 7,788 nets whose pins had not
+  changed. Under commit 4ce89c4 they were all to be routed again (9,090
+  nets); that run was stopped by hand in the router's first iteration, once
+  the guides could be given back. With their old guides (commit 7330721),
+  1,302 nets were left to route. The router's first iteration still took 32
+  minutes, since it visits every region, and left 7,448 violations; the
+  second left 1,255.
+* The setup margin was 10 ps; the repair ended at +2.6 ps, as with 5 ps.
+
+Its figures before re-routing equal those of section 4 (setup +2.6 ps at SS,
+hold +15.0 ps at FF, no slew or capacitance violation, worst register clock
+slew 51.0 ps at SS), with 29 setup buffers and 76 resized cells in place of
+23 and 66.
+
+The detailed router stopped twice in its third iteration with DRT-1231,
+a pin without an access point inside a worker's box:
+
+* under commit 7330721, at ``u_freeline.g_lane[1].g_pair[0].pointer_b[4]$_DFF_P_/SI``
+  (a scan input behind a hold buffer of the global-route stage), with 1,255
+  violations left by the second iteration;
+* under commit b7f989a, whose make rule runs the route again with the
+  failing pin's cell's nets unrouted, at ``u_write.stage_data[816]$_DFF_P_/D``
+  in the same iteration (1,256 violations left by the second), with the
+  first pin's cell's five nets unrouted.
+
+The run under commit b7f989a repeated the repair to the same figures, and
+its first route attempt, expected to repeat the first stop on the same
+database at the same thread count, was stopped by hand as it began. The
+second and third attempts were run by a shell script outside the repository
+that repeats the make rule's commands from the second attempt on, with the
+first pin already listed in ``eco_reroute.txt``. Each attempt costs about 70
+minutes to the stop.
+
+The third attempt passed the third iteration. Its router violations by
+iteration were::
+
+   7480, 1249, 1105, 180, 88, 59
+
+and it was still running when this record was written (wire length 568,732
+um against 567,332 um in the router's database). Its result, the
+extraction after it, fill, the final stage and the sign-off of that database
+are not in this record. Three findings bear on the next run:
+
+* The router's first iteration costs about 32 minutes however few nets are
+  re-routed, so each stop with DRT-1231 costs over an hour. Both stops were
+  on pins of re-routed nets, in the third iteration; a check of each
+  changed cell's pin access before routing, or a route with the failing
+  pins' neighbours unrouted too, may avoid them.
+* 7,788 of the nets that the incremental global route touched had not
+  changed; the guide restore keeps their wires, and no DRT-0206 was seen.
+* A whole ``make signoff`` from a clean checkout takes about six hours here
+  with this stage, so the release run needs a session of its own from the
+  start.

@@ -185,3 +185,12 @@ so all of them are estimates until sign-off extraction.
      - 0
      - re-route killed (out of memory) in its second iteration
      - not measured
+   * - eco (second run, on signoff_third)
+     - b7f989a
+     - post-route repair with only new and resized cells legalized and old guides given back (OpenRCX, global-route estimates on changed nets), before re-routing
+     - +2.6
+     - 0.0
+     - +15.0 at FF
+     - 0
+     - re-route of 1,302 nets: two stops with DRT-1231; third attempt at 59 router violations after its sixth iteration when this table was written
+     - not measured
