@@ -235,7 +235,7 @@ minutes to the stop.
 The third attempt passed the third iteration. Its router violations by
 iteration were::
 
-   7480, 1249, 1105, 180, 88, 59
+   7480, 1249, 1105, 180, 88, 59, 59
 
 and it was still running when this record was written (wire length 568,732
 um against 567,332 um in the router's database). Its result, the

@@ -192,5 +192,5 @@ so all of them are estimates until sign-off extraction.
      - 0.0
      - +15.0 at FF
      - 0
-     - re-route of 1,302 nets: two stops with DRT-1231; third attempt at 59 router violations after its sixth iteration when this table was written
+     - re-route of 1,302 nets: two stops with DRT-1231; third attempt at 59 router violations after its sixth and seventh iterations when this table was written
      - not measured
