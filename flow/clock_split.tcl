@@ -13,7 +13,9 @@
 # (insert_buffer) so that the parasitics stay consistent. Its sinks' latency
 # grows by the new stage less what the slow edge cost; the repair that
 # follows sees it. Legalization and routing of the new buffers are left to
-# the caller. flow/clock_gates.tcl must be sourced first.
+# the caller. flow/clock_gates.tcl must be sourced first. The tree stage
+# (flow/post_cts.tcl) runs it with placement parasitics, and the post-route
+# stage (flow/eco.tcl) again with extracted ones.
 
 proc ::clock_split_clusters {iterms cluster diameter} {
     set points {}

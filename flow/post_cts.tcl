@@ -16,6 +16,23 @@ clock_drivers_size 60.0 4
 detailed_placement
 estimate_parasitics -placement
 
+# Far registers of the write stage's gated subtrees keep their slew at the
+# largest driver: each level-two buffer drives a few leaf buffers and
+# registers over boxes of up to 95 x 64 um (run record eco, section 3). The
+# post-route split of those sinks cost a route of the changed nets that
+# visits every tile and did not converge in the time of run signoff_fifth,
+# whose sign-off then found four register clock pins at 82.7 ps at TT. So
+# the split runs here, where the router takes the new buffers with the rest:
+# every register sink over 45 ps at SS with placement parasitics gets a
+# buffer among its cluster (flow/clock_split.tcl; 16 sinks, 20 um). The
+# 15 ps below the sign-off's 60 ps at TT leave room for what the routed
+# wire adds to the estimate; the routed and extracted database of run
+# signoff_fifth showed 86.0 ps at SS on these sinks.
+source $::env(HOOKS_DIR)/clock_split.tcl
+clock_split_buffers 45.0 16 20.0 BUFx12_ASAP7_75t_SL
+detailed_placement
+estimate_parasitics -placement
+
 proc clock_arrival_ps {pin corner} {
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
     if {![dict exists $times clk $corner]} {
