@@ -50,6 +50,10 @@ proc ::clock_split_buffers {limit cluster diameter cell} {
     # Register clock pins over the limit, by the name of their driver.
     set sinks {}
     foreach pin [sta::all_registers -clock_pins] {
+        # The macros' clock pins are off the tree during the tree stage.
+        if {[[sta::sta_to_db_pin $pin] getNet] eq "NULL"} {
+            continue
+        }
         set slew [get_property $pin slew_max]
         set driver [clock_pin_driver $pin]
         dict lappend sinks [[$driver getInst] getName] [list $pin [sta::sta_to_db_pin $pin] $slew]
