@@ -120,8 +120,30 @@ proc eco_repair {tag} {
 }
 
 # New cells into their lane regions, then the new and resized cells legalized.
+# Only the repair's own cells join a lane region here. The global-route
+# stage's repair buffers join no region, and its legalizer may leave one
+# outside the region of its neighbours; adopted now, it would sit outside
+# its region, locked, and the placement check would fail (DPL-0033 on four
+# hold buffers of run signoff_sixth, with nothing changed by the fix).
 proc eco_place {placed_before} {
+    set block [ord::get_db_block]
+    set grouped {}
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL"} {
+            dict set grouped [$inst getName] 1
+        }
+    }
     regions_adopt
+    set released 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set group [$inst getGroup]
+        if {$group ne "NULL" && ![dict exists $grouped $name] && [dict exists $placed_before $name]} {
+            $group removeInst $inst
+            incr released
+        }
+    }
+    puts "ECO regions: $released cells of earlier stages kept out of the lane regions"
     eco_legalize $placed_before
     check_placement -verbose
 }
