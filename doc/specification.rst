@@ -916,12 +916,14 @@ completion macros sit face to face in the southeast corner, the even bank in
 MY west of the odd bank in R0.
 
 Each BIST controller is placed with its group by the placer, with no region
-of its own. In run ``route_third`` the centres of their cells lie at the
-following places: `u_bist_context` at (100.6, 68.5) um, at the band's east end
+of its own. In runs ``route_third`` and ``signoff_sixth``, whose placements
+have the same inputs, the centres of their cells lie at the following places: `u_bist_context` at (100.6, 68.5) um, at the band's east end
 beside the array, `u_bist_freeline` at (102.5, 157.6) um, east of the FIFO
 row, and `u_bist_completion` at (113.5, 27.6) um, in the completion pair's
 channel. The register block, which drives `bist_select` to all 22 collars,
 sits below the keep-out near the north pins, centred at (116.8, 125.0) um.
+The picture of the final database of run ``signoff_sixth`` is in its run
+record.
 
 The 16 chains are ordered by location after global placement. The placed
 flops are split into 16 vertical strips of equal flop count from west to east,

@@ -191,13 +191,70 @@ routing), with the same zero-delay simulation::
 
 The failing case was not run again on this netlist.
 
-6. Not Checked
+6. Run on the Netlist of signoff_sixth
+--------------------------------------
+
+``make bist-netlist`` ran on the final netlist of run ``signoff_sixth``, the
+target's default ``6_final.v``, written after that run's post-route stage and
+its threshold-voltage swap. The simulation is the one of section 1:
+zero-delay, no SDF, the kit's RVT models with every LVT and SLVT instance
+renamed to its RVT cell, the project's SDFHx1, ICGx1 and macro models, and
+Verilator 5.046 in two-state mode from seed 1. The build took about 80 s on
+two threads and the simulation 6 s. The script's lines::
+
+   PASS inputs: every file present
+   PASS sequential cells: SDFHx1 and ICGx1 only
+   PASS macros: 22 macro instances in build/route/results/asap7/vienne_ere/base/6_final.v, 19073 LVT and SLVT cells read as RVT
+   PASS compile: 11 sources and 5 kit libraries, own SDFHx1 and ICGx1 models
+     FIGURE bist_cycles 1286
+     second BIST: 1286 cycles
+     run bist: 4364 cycles, 166 records checked, 223 lines in use, credits peak 8
+   PASS bench: +test=bist passed, see /work/main/build/bist_netlist/routed/simulation.log
+   PASS test pins: scan_en and test_mode low in every cycle
+   PASS bist_cycles: 1286 cycles (limit 19,999), 4364 cycles simulated
+   PASS macros: all 22 pass in 2 marches
+   bist_netlist: 0 failure(s)
+
+The script's table of fail bits showed every bit from 0 to 21 passing, and
+the bench read ``BIST_FAIL`` as zero after both marches. The three runs on
+routed netlists are compared below.
+
+.. list-table:: BIST on the routed netlist by run
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - LVT and SLVT cells read as RVT
+     - Macros
+     - Cycles per march
+     - Cycles simulated
+   * - ``signoff_first``
+     - final netlist
+     - 18,571
+     - 22 pass in 2 marches
+     - 1,286
+     - 4,364
+   * - ``signoff_third``
+     - router's database, no repair after routing
+     - 18,562
+     - 22 pass in 2 marches
+     - 1,286
+     - 4,364
+   * - ``signoff_sixth``
+     - after the post-route threshold-voltage swap
+     - 19,073
+     - 22 pass in 2 marches
+     - 1,286
+     - 4,364
+
+The failing case was not run again on this netlist.
+
+7. Not Checked
 --------------
 
-Timing is not checked, because the run is zero-delay. The hold violations on
-the pending list would not show here. Unknown values are not propagated,
-since the simulator is two-state and starts every flop and macro word at a
-random value. Only the BIST run of the testbench was simulated on this
-netlist, and scan mode was not. The LVT and SLVT cells are taken to have the
-function of their RVT cells, and SDFHx1 is simulated by the project's model,
-not by the kit's.
+Timing is not checked, because the run is zero-delay, so a hold violation
+would not show here. Unknown values are not propagated, since the simulator
+is two-state and starts every flop and macro word at a random value. Only the
+BIST run of the testbench was simulated on these netlists, and scan mode was
+not. The LVT and SLVT cells are taken to have the function of their RVT
+cells, and SDFHx1 is simulated by the project's model, not by the kit's.

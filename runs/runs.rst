@@ -268,10 +268,55 @@ so all of them are estimates until sign-off extraction.
      - not measured
    * - signoff_fifth
      - 62d5da8
-     - post-route fix (5 clock buffers, 9 nets to route): route in its second iteration (552 violations after the first) when this table was written
+     - post-route fix (5 clock buffers, 9 nets to route): route in its second iteration (552 violations after the first) when the build folder was lost with its machine
      - not measured
      - not measured
      - not measured
      - 0
      - not finished
      - not measured
+   * - signoff_sixth
+     - 6eda71e
+     - clock tree with the far-sink split (8 buffers), placement parasitics
+     - -1.1
+     - -1.2
+     - +14.2 at FF
+     - not routed
+     - not routed
+     - not measured
+   * - signoff_sixth
+     - 6eda71e
+     - global route, resistance-aware, with repair
+     - -13.4
+     - -13.4
+     - +14.8 at FF
+     - 0
+     - not routed
+     - not measured
+   * - signoff_sixth
+     - 6eda71e
+     - detailed route to convergence (13 iterations), extracted (OpenRCX, read per corner)
+     - -61.4
+     - -2,552.8
+     - +3.7 at FF
+     - 0
+     - 0 router violations
+     - 13,055.3 by the stage's own count
+   * - signoff_sixth
+     - 4ded924
+     - post-route stage: nothing to fix, threshold-voltage swap (697 cells), extracted
+     - +13.0
+     - 0.0
+     - +3.7 at FF
+     - 0
+     - 0 router violations
+     - 13,055.3 by the stage's own count
+   * - signoff_sixth
+     - e19f9a1
+     - whole ``signoff run``: SIGNOFF PASS in func, bist and shift at SS, TT and FF
+     - +13.0
+     - 0.0
+     - +3.7 at FF
+     - 0
+     - 0 (DRC clean, LVS clean)
+     - 8,194.8 (placement check)

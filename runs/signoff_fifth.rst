@@ -127,6 +127,10 @@ second was running at 19:22 UTC, when the work was landed. The extraction
 after the fix, the swap, the extraction after it, fill, the final stage, the
 whole sign-off and the own scripts of this database have not run.
 
+The build folder of this run was lost with its machine before the route of
+the changed nets ended. Run ``signoff_sixth`` built the flow again from an
+empty folder, with the clock split moved into the tree stage.
+
 3. Sign-off
 -----------
 
