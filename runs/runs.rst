@@ -320,3 +320,12 @@ so all of them are estimates until sign-off extraction.
      - 0
      - 0 (DRC clean, LVS clean)
      - 8,194.8 (placement check)
+   * - release (1.0)
+     - f0b55f7
+     - ``make signoff`` from a fresh clone, then ``signoff run --release``: SIGNOFF PASS in both, every stage identical to signoff_sixth
+     - +13.0
+     - 0.0
+     - +3.7 at FF
+     - 0
+     - 0 (DRC clean, LVS clean)
+     - 8,194.8 (placement check)
