@@ -48,7 +48,6 @@ export ASAP7_USE_VT           = LVT RVT SLVT
 export CORNERS            = slow fast
 export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 0
 
 # -----------------------------------------------------------------------------

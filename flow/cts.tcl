@@ -1,5 +1,5 @@
 # =============================================================================
-# cts.tcl: clock tree settings and macro clock pins
+# cts.tcl: clock tree settings, gate clones and pins off the tree
 # =============================================================================
 
 # -----------------------------------------------------------------------------
@@ -12,10 +12,11 @@ set_wire_rc -clock -layer M5
 # -----------------------------------------------------------------------------
 # Tree builder
 # -----------------------------------------------------------------------------
-# One tree from the clk pin at the south edge. The clock gates are sinks of
-# the main tree, and the builder balances their branches with the free ones.
-# The tree is built of SLVT buffers, which cut the insertion delay by about a
-# tenth against LVT for a few hundred cells of leakage.
+# The builder sees the free registers alone and builds one H-tree over them.
+# Leaf clusters of 20 sinks within 30 um keep the sink slew under the limit
+# with a BUFx12 (clock tree record of release 1.0). The tree is built of
+# SLVT buffers, which cut the insertion delay by about a tenth against LVT
+# for a few hundred cells of leakage.
 set_cts_config \
     -root_buf                     BUFx16f_ASAP7_75t_SL \
     -buf_list                     BUFx12_ASAP7_75t_SL \
@@ -23,25 +24,48 @@ set_cts_config \
     -sink_clustering_max_diameter 30
 
 # -----------------------------------------------------------------------------
-# Macro clock pins off the tree
+# Clock gates cloned per cluster
 # -----------------------------------------------------------------------------
-# The builder would put the 22 macros on a macro tree of their own, clocked
-# far from the registers. Their clock pins are taken off before the tree is
-# built and hung on the register tree afterwards (post_cts.tcl).
+# A clone drives its registers directly, so a cluster is sized like a leaf
+# cluster (GATE_CLUSTER_SINKS within a half perimeter of GATE_CLUSTER_SPAN
+# um, flow/backend.mk), at ICGx3 SLVT, which the tree stage steps up where
+# the sink slew needs it.
+source $::env(HOOKS_DIR)/clock_split.tcl
+source $::env(HOOKS_DIR)/gate_clones.tcl
+gate_clones_build $::env(GATE_CLUSTER_SINKS) $::env(GATE_CLUSTER_SPAN) ICGx3_ASAP7_75t_SL
+
+# -----------------------------------------------------------------------------
+# Gate and macro clock pins off the tree
+# -----------------------------------------------------------------------------
+# Left on the clock net, the 22 macros and the gates would get trees of their
+# own, which the builder then balances against the register tree with delay
+# chains, and every gate would get a subtree. Their clock pins are taken off
+# before the tree is built and hung on the register tree afterwards
+# (post_cts.tcl).
 set block [ord::get_db_block]
 set ::macro_clock_pins {}
+set ::gate_clock_pins {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set pin_names {rclk wclk}
+    } elseif {[string match ICG* [$master getName]]} {
+        set pin_names {CLK}
+    } else {
         continue
     }
-    foreach pin_name {rclk wclk} {
+    foreach pin_name $pin_names {
         set iterm [$inst findITerm $pin_name]
         set net [$iterm getNet]
         if {$net eq "NULL"} {
             error "[$inst getName]/$pin_name is not connected"
         }
-        lappend ::macro_clock_pins [list [$inst getName] $pin_name [$net getName]]
+        if {[$master isBlock]} {
+            lappend ::macro_clock_pins [list [$inst getName] $pin_name [$net getName]]
+        } else {
+            lappend ::gate_clock_pins [list [$inst getName] $pin_name [$net getName]]
+        }
         $iterm disconnect
     }
 }
-puts "Clock tree: [llength $::macro_clock_pins] macro clock pins taken off the tree"
+puts "Clock tree: [llength $::macro_clock_pins] macro and [llength $::gate_clock_pins] gate clock pins taken off the tree"

@@ -556,7 +556,8 @@ proc eco_restore_guides {net guides} {
 # (eco_fanout_split) of nets of 16 loads or more whose extracted slew at a
 # load is over ECO_SPLIT_SLEW ps (the library's 320), electrical repair to
 # the limits with a margin of ECO_SPLIT_MARGIN percent (0), and hold repair
-# at both corners with a margin of ECO_SPLIT_HOLD ps (0). The clock slew is
+# at both corners with a margin of ECO_SPLIT_HOLD ps (10, so that a chip's
+# flat timing of eight instances keeps 8 ps of it). The clock slew is
 # the exception: the stage has no TT corner, where the sign-off judges it,
 # so far clock sinks over 60 ps at SS get a buffer of their own
 # (clock_split_buffers, as in the repair step). Then the changed nets alone
@@ -582,7 +583,7 @@ if {$::env(ECO_STEP) eq "split"} {
     set placed_before [eco_placed]
     global_route -start_incremental
     detailed_placement
-    set split_hold   [expr {[info exists ::env(ECO_SPLIT_HOLD)]   ? $::env(ECO_SPLIT_HOLD)   : 0.0}]
+    set split_hold   [expr {[info exists ::env(ECO_SPLIT_HOLD)]   ? $::env(ECO_SPLIT_HOLD)   : 10.0}]
     set split_margin [expr {[info exists ::env(ECO_SPLIT_MARGIN)] ? $::env(ECO_SPLIT_MARGIN) : 0}]
     clock_split_buffers $eco_clock_slew $eco_clock_sinks $eco_clock_reach $eco_clock_cell
     set added [eco_fanout_split $split_slew $split_loads 24 20.0 BUFx6f_ASAP7_75t_L]
@@ -692,16 +693,16 @@ if {$::env(ECO_STEP) eq "split"} {
 # -----------------------------------------------------------------------------
 # Threshold-voltage swap
 # -----------------------------------------------------------------------------
-# ECO_STEP=vt: eco_vt_swap to a setup target of ECO_VT_TARGET ps (10) at the
-# extracted parasitics, with a hold floor of ECO_VT_HOLD ps (5), in up to 12
+# ECO_STEP=vt: eco_vt_swap to a setup target of ECO_VT_TARGET ps (16) at the
+# extracted parasitics, with a hold floor of ECO_VT_HOLD ps (10), in up to 12
 # rounds, and SLVT kept under 20% of cells against the specification's 25%.
 # No wire changes. The figures in this session are left out: after
 # replace_cell the worst slack of each corner read -1,309 ps at SS on a
 # trial, where every endpoint met the target, so the extraction that
 # follows, in a session of its own, gives them.
 if {$::env(ECO_STEP) eq "vt"} {
-    set vt_target [expr {[info exists ::env(ECO_VT_TARGET)] ? $::env(ECO_VT_TARGET) : 10.0}]
-    set vt_floor  [expr {[info exists ::env(ECO_VT_HOLD)]   ? $::env(ECO_VT_HOLD)   : 5.0}]
+    set vt_target [expr {[info exists ::env(ECO_VT_TARGET)] ? $::env(ECO_VT_TARGET) : 16.0}]
+    set vt_floor  [expr {[info exists ::env(ECO_VT_HOLD)]   ? $::env(ECO_VT_HOLD)   : 10.0}]
     foreach corner $::eco_corners {
         read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
     }

@@ -1,5 +1,5 @@
 # =============================================================================
-# post_cts.tcl: macro clocks, constraints on the tree, repair
+# post_cts.tcl: root buffer, gates and macros on the tree, repair
 # =============================================================================
 
 source /opt/signoff/sdc.tcl
@@ -9,36 +9,57 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Clock gates and tree buffers sized for the clock slew at their sinks,
-# before the gated branches are balanced (flow/clock_gates.tcl).
-source $::env(HOOKS_DIR)/clock_gates.tcl
-clock_drivers_size 60.0 4
+# -----------------------------------------------------------------------------
+# Root buffer beside the clock pin
+# -----------------------------------------------------------------------------
+# The clock port's specified driver is a BUFx2. Left to drive the wire to the
+# tree's root, it cost 80 ps and a 181 ps slew (run record clock_tree,
+# section 3), so a BUFx24 beside the pin takes the port's one short net.
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set pin_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set root_y [[$block getCoreArea] yMin]
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] clock_root_buffer]
+$root_buffer setLocation $root_x $root_y
+$root_buffer setPlacementStatus PLACED
+set root_net [odb::dbNet_create $block clock_root]
+$root_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+}
+[$root_buffer findITerm A] connect $port_net
+[$root_buffer findITerm Y] connect $root_net
+global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# Far registers of the write stage's gated subtrees keep their slew at the
-# largest driver: each level-two buffer drives a few leaf buffers and
-# registers over boxes of up to 95 x 64 um (run record eco, section 3). The
-# post-route split of those sinks cost a route of the changed nets that
-# visits every tile and did not converge in the time of run signoff_fifth,
-# whose sign-off then found four register clock pins at 82.7 ps at TT. So
-# the split runs here, where the router takes the new buffers with the rest:
-# every register sink over 45 ps at SS with placement parasitics gets a
-# buffer among its cluster (flow/clock_split.tcl; 16 sinks, 20 um). The
-# 15 ps below the sign-off's 60 ps at TT leave room for what the routed
-# wire adds to the estimate; the routed and extracted database of run
-# signoff_fifth showed 86.0 ps at SS on these sinks.
-source $::env(HOOKS_DIR)/clock_split.tcl
-clock_split_buffers 45.0 16 20.0 BUFx12_ASAP7_75t_SL
-detailed_placement
-estimate_parasitics -placement
-
+# The path iterator reads arrivals as they stand, so the search is brought
+# up to date first.
 proc clock_arrival_ps {pin corner} {
+    sta::worst_slack_cmd max
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
     if {![dict exists $times clk $corner]} {
         return {}
     }
     return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+# The mean arrival at the sinks that an instance's output drives.
+proc sink_mean_ps {inst output_name corner} {
+    set arrivals {}
+    set net [get_nets -of_objects [get_pins [$inst getName]/$output_name]]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set arrival [clock_arrival_ps $pin $corner]
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
+    }
+    if {![llength $arrivals]} {
+        error "[$inst getName]/$output_name reaches no clocked sink"
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
 proc pin_location {iterm} {
@@ -50,15 +71,13 @@ proc pin_location {iterm} {
 }
 
 # -----------------------------------------------------------------------------
-# Ungated part of the register tree
+# Free register tree
 # -----------------------------------------------------------------------------
 # The nets reached from clk through tree buffers alone, with the output pin
-# that drives each. Nets behind a clock gate are left out, because the
-# macros run on the free clock.
-set root [[$block findBTerm clk] getNet]
-set tree_nets [list $root]
+# that drives each. These are the taps for the gates and the macros.
+set tree_nets [list $port_net]
 set drivers {}
-set queue [list $root]
+set queue [list $port_net]
 while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
@@ -81,149 +100,44 @@ while {[llength $queue]} {
 }
 
 # -----------------------------------------------------------------------------
-# Gated branches against the free tree
+# Taps on the free tree
 # -----------------------------------------------------------------------------
-# The builder balances the clock gates' branches coarsely: their registers
-# came about 45 ps ahead of the free ones, spread over 80 ps. Each branch
-# whose mean is early gets a chain of buffers ahead of its gate, sized in a
-# first pass from a nominal stage delay and trimmed in a second from the
-# delay that each stage showed.
-proc gate_of {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return {}
-        }
-        set driver_inst [$driver getInst]
-        if {[string match ICG* [[$driver_inst getMaster] getName]]} {
-            return $driver_inst
-        }
-        set net [[$driver_inst findITerm A] getNet]
-    }
-    return {}
-}
-
-proc branch_means {corner} {
-    set sums {}
-    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-        set gate [gate_of [sta::sta_to_db_inst [$pin instance]]]
-        set key [expr {$gate eq "" ? "free" : [$gate getName]}]
-        dict lappend sums $key [sta::time_sta_ui [dict get $corners $corner]]
-    }
-    return [dict map {key values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
-}
-
-proc delay_gate {gate stages cell} {
-    set block [ord::get_db_block]
-    set clock_pin [$gate findITerm CLK]
-    set net [$clock_pin getNet]
-    $clock_pin disconnect
-    lassign [$gate getLocation] x y
-    for {set stage 0} {$stage < $stages} {incr stage} {
-        set name [$gate getName]_delay_[incr ::gate_delay_index]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $net
-        # Verilog keeps nets and instances in one name space.
-        set net [odb::dbNet_create $block ${name}_net]
-        $net setSigType CLOCK
-        [$buffer findITerm Y] connect $net
-    }
-    $clock_pin connect $net
-}
-
-set corner slow
-set delay_cell BUFx4f_ASAP7_75t_L
-set stage_delay 15.0
-set ::gate_delay_index 0
-set means [branch_means $corner]
-set free_mean [dict get $means free]
-set stages_added {}
-dict for {gate_name mean} $means {
-    if {$gate_name eq "free"} {
-        continue
-    }
-    set stages [expr {int(round(($free_mean - $mean) / $stage_delay))}]
-    if {$stages > 0} {
-        delay_gate [$block findInst $gate_name] $stages $delay_cell
-        dict set stages_added $gate_name $stages
-    }
-}
-global_connect
-detailed_placement
-estimate_parasitics -placement
-
-set shifted [branch_means $corner]
-set free_mean [dict get $shifted free]
-set shift_total 0.0
-set stage_total 0
-dict for {gate_name stages} $stages_added {
-    set shift_total [expr {$shift_total + [dict get $shifted $gate_name] - [dict get $means $gate_name]}]
-    incr stage_total $stages
-}
-if {$stage_total > 0} {
-    set stage_delay [expr {$shift_total / $stage_total}]
-}
-set trimmed 0
-dict for {gate_name mean} $shifted {
-    if {$gate_name eq "free"} {
-        continue
-    }
-    set stages [expr {int(round(($free_mean - $mean) / $stage_delay))}]
-    if {$stages > 0} {
-        delay_gate [$block findInst $gate_name] $stages $delay_cell
-        incr trimmed $stages
-    }
-}
-global_connect
-detailed_placement
-estimate_parasitics -placement
-set balanced [branch_means $corner]
-set offsets [lmap {gate_name mean} $balanced {expr {$mean - [dict get $balanced free]}}]
-puts [format "Gated branches: %d delay stages of %.1f ps, %d more in the trim, branch means %.1f to %.1f ps from the free mean" \
-    $stage_total $stage_delay $trimmed [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
-
-# -----------------------------------------------------------------------------
-# Mean register arrival
-# -----------------------------------------------------------------------------
-lassign [::clock_arrival::measure clk] name register_pins means
-set mean [sta::time_sta_ui [dict get $means $corner]]
-set target [expr {$mean - $::env(MACRO_CLOCK_OFFSET)}]
-puts [format "Register tree: mean arrival %.1f ps at %s, macro target %.1f ps, %d free tree nets" \
-    $mean $corner $target [dict size $drivers]]
-
-# -----------------------------------------------------------------------------
-# Macro clock pins on the register tree
-# -----------------------------------------------------------------------------
-# Each macro gets a clock buffer of its own beside its clock pins, which keeps
-# their 50 fF off the tree. The buffer is fed from a free tree net that passes
-# within 25 um of it (50 um where none does), the one whose sinks arrive
-# closest to the target less the buffer's delay, with 1 ps per um from the
-# net's nearest pin added so that short taps win among equals. A second pass
-# moves each buffer's input by the delay that it showed in the first.
+# A macro clock buffer is fed from a free tree net that passes within 25 um
+# of it (50 um where none does), the one whose sinks arrive closest to the
+# target less the buffer's own delay, with 1 ps per um from the net's
+# nearest pin added so that short taps win among equals, and 2 ps for each
+# one already hung on the net in the same pass, so that no net takes a
+# crowd. A gate looks as far as 40 um (60 um) at 0.5 ps per um, because
+# where gated registers crowd out free ones, as round the completion
+# entries, the only near nets are leaves that arrive a gate's delay late. A
+# second pass moves each input by the delay that the first showed.
 #
-# The first version measured distance to the tap net's driver and had no
-# limit: with placement parasitics it chose upper tree nets up to 90 um away,
-# and the global router's parasitics then put 140 ps on those stubs, clocking
-# macros up to 183 ps after the register mean at SS (run record
-# route_second).
+# The first version of the macro taps measured distance to the tap net's
+# driver and had no limit: with placement parasitics it chose upper tree
+# nets up to 90 um away, and the global router's parasitics then put 140 ps
+# on those stubs (run record route_second).
+proc hung_on_tree {inst} {
+    return [expr {[string match ICG* [[$inst getMaster] getName]] || [string match macro_clock_buffer_* [$inst getName]]}]
+}
+
 proc tree_taps {drivers corner} {
     set taps {}
     dict for {net_name output} $drivers {
         set arrivals {}
         foreach pin [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == input"] {
+            if {[hung_on_tree [sta::sta_to_db_inst [$pin instance]]]} {
+                continue
+            }
             set arrival [clock_arrival_ps $pin $corner]
             if {$arrival ne ""} {
                 lappend arrivals $arrival
             }
         }
-        # The macros' own clock buffers are left out of the distance, so a net
-        # is near a macro only where its tree pins are.
+        # Pins hung on the net are left out of the distance, so a net is near
+        # a gate or macro only where its tree pins are.
         set locations {}
         foreach iterm [[$output getNet] getITerms] {
-            if {![string match macro_clock_buffer_* [[$iterm getInst] getName]]} {
+            if {![hung_on_tree [$iterm getInst]]} {
                 lappend locations [pin_location $iterm]
             }
         }
@@ -235,9 +149,9 @@ proc tree_taps {drivers corner} {
     return $taps
 }
 
-proc nearest_tap {taps x y delay target} {
+proc nearest_tap {taps x y delay target {limits {25.0 50.0}} {per_um 1.0}} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    foreach limit {25.0 50.0} {
+    foreach limit $limits {
         set best {}
         foreach tap $taps {
             lassign $tap net_name locations arrival
@@ -249,21 +163,73 @@ proc nearest_tap {taps x y delay target} {
                     set distance $d
                 }
             }
-            if {$distance > $limit} {
+            if {$distance eq "" || $distance > $limit} {
                 continue
             }
-            set cost [expr {abs($arrival + $delay - $target) + 1.0 * $distance}]
+            set crowd [expr {[dict exists $::tap_load $net_name] ? [dict get $::tap_load $net_name] : 0}]
+            set cost [expr {abs($arrival + $delay - $target) + $per_um * $distance + 2.0 * $crowd}]
             if {$best eq "" || $cost < [lindex $best 0]} {
                 set best [list $cost $net_name $arrival $distance]
             }
         }
         if {$best ne ""} {
+            dict incr ::tap_load [lindex $best 1]
             return [lrange $best 1 end]
         }
     }
-    error "no free clock tree net within 50 um of [format {%.1f %.1f} [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]"
+    error "no free clock tree net within [lindex $limits end] um of [format {%.1f %.1f} [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]"
 }
 
+# -----------------------------------------------------------------------------
+# Gates on the register tree
+# -----------------------------------------------------------------------------
+# Each gate drives its registers directly (flow/gate_clones.tcl), so its
+# registers arrive at the gate's input plus the gate's delay, about 30 ps
+# at SS. Its tap is chosen so that they arrive with the free registers.
+set corner slow
+set ::tap_load {}
+set free_mean [mean_clock_arrival clk $corner]
+set gate_names [lsort -unique [lmap entry $::gate_clock_pins {lindex $entry 0}]]
+set taps [tree_taps $drivers $corner]
+foreach gate_name $gate_names {
+    set gate [$block findInst $gate_name]
+    lassign [pin_location [$gate findITerm CLK]] x y
+    lassign [nearest_tap $taps $x $y 30.0 $free_mean {40.0 60.0} 0.5] net_name
+    [$gate findITerm CLK] connect [$block findNet $net_name]
+}
+puts [format "Gated branches: %d gates hung on the free tree, free register mean %.1f ps at %s" \
+    [llength $gate_names] $free_mean $corner]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Gate and tree buffer sizes
+# -----------------------------------------------------------------------------
+# Clock gates and tree buffers sized for the clock slew at their sinks
+# (flow/clock_gates.tcl).
+source $::env(HOOKS_DIR)/clock_gates.tcl
+clock_drivers_size 60.0 4
+detailed_placement
+estimate_parasitics -placement
+
+# Far registers of a leaf keep their slew at the largest driver: every
+# register sink over 45 ps at SS with placement parasitics gets a buffer
+# among its cluster (flow/clock_split.tcl; 16 sinks, 20 um). The 15 ps below
+# the sign-off's 60 ps at TT leave room for what the routed wire adds to the
+# estimate. The macros are hung afterwards, on buffers of their own.
+clock_split_buffers 45.0 16 20.0 BUFx12_ASAP7_75t_SL
+detailed_placement
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Macro clock pins on the register tree
+# -----------------------------------------------------------------------------
+# Each macro gets a clock buffer of its own beside its clock pins, which keeps
+# their 50 fF off the tree.
+set register_mean [mean_clock_arrival clk $corner]
+set target [expr {$register_mean - $::env(MACRO_CLOCK_OFFSET)}]
+set ::tap_load {}
 set taps [tree_taps $drivers $corner]
 set buffer_cell BUFx12_ASAP7_75t_SL
 set macro_names [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 0}]]
@@ -271,7 +237,7 @@ set index 0
 foreach macro_name $macro_names {
     set inst [$block findInst $macro_name]
     lassign [pin_location [$inst findITerm rclk]] x y
-    lassign [nearest_tap $taps $x $y 40.0 $target] net_name arrival distance
+    lassign [nearest_tap $taps $x $y 40.0 $target] net_name
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] macro_clock_buffer_$index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -282,36 +248,79 @@ foreach macro_name $macro_names {
     foreach pin_name {rclk wclk} {
         [$inst findITerm $pin_name] connect $macro_clock
     }
-    set tap($macro_name) [list $buffer $arrival]
+    set macro_buffer($macro_name) $buffer
     incr index
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
-set target [expr {[mean_clock_arrival clk $corner] - $::env(MACRO_CLOCK_OFFSET)}]
-set taps [tree_taps $drivers $corner]
+# -----------------------------------------------------------------------------
+# Second pass on the measured delays
+# -----------------------------------------------------------------------------
+# Every gate and macro buffer is taken off its tap, and each is hung again
+# by the delay that it now shows, against the mean of all registers.
+set gate_delay {}
+foreach gate_name $gate_names {
+    set gate [$block findInst $gate_name]
+    set input [clock_arrival_ps [get_pins $gate_name/CLK] $corner]
+    dict set gate_delay $gate_name [expr {[sink_mean_ps $gate GCLK $corner] - $input}]
+}
+set macro_delay {}
 foreach macro_name $macro_names {
-    lassign $tap($macro_name) buffer arrival
-    set input_arrival [clock_arrival_ps [get_pins [$buffer getName]/A] $corner]
-    set delay [expr {[clock_arrival_ps [get_pins $macro_name/rclk] $corner] - $input_arrival}]
-    lassign [$buffer getLocation] x y
-    lassign [nearest_tap $taps $x $y $delay $target] net_name arrival distance
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [$block findNet $net_name]
-    puts [format "  %-50s from %-26s sinks at %.1f ps, buffer and wire %.1f ps, %.1f um away" \
-        $macro_name $net_name $arrival $delay $distance]
+    set buffer $macro_buffer($macro_name)
+    set input [clock_arrival_ps [get_pins [$buffer getName]/A] $corner]
+    dict set macro_delay $macro_name [expr {[clock_arrival_ps [get_pins $macro_name/rclk] $corner] - $input}]
+}
+set register_mean [mean_clock_arrival clk $corner]
+foreach gate_name $gate_names {
+    [[$block findInst $gate_name] findITerm CLK] disconnect
+}
+foreach macro_name $macro_names {
+    [$macro_buffer($macro_name) findITerm A] disconnect
 }
 estimate_parasitics -placement
 
+set ::tap_load {}
+set taps [tree_taps $drivers $corner]
+foreach gate_name $gate_names {
+    set gate [$block findInst $gate_name]
+    lassign [pin_location [$gate findITerm CLK]] x y
+    lassign [nearest_tap $taps $x $y [dict get $gate_delay $gate_name] $register_mean {40.0 60.0} 0.5] net_name
+    [$gate findITerm CLK] connect [$block findNet $net_name]
+}
+set target [expr {$register_mean - $::env(MACRO_CLOCK_OFFSET)}]
+foreach macro_name $macro_names {
+    set buffer $macro_buffer($macro_name)
+    lassign [pin_location [$buffer findITerm A]] x y
+    lassign [nearest_tap $taps $x $y [dict get $macro_delay $macro_name] $target] net_name arrival distance
+    [$buffer findITerm A] connect [$block findNet $net_name]
+    puts [format "  %-50s from %-26s sinks at %.1f ps, buffer and wire %.1f ps, %.1f um away" \
+        $macro_name $net_name $arrival [dict get $macro_delay $macro_name] $distance]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Branch and macro offsets
+# -----------------------------------------------------------------------------
 foreach corner_name {slow fast} {
     set corner_mean [mean_clock_arrival clk $corner_name]
+    set offsets [lmap gate_name $gate_names {
+        expr {[sink_mean_ps [$block findInst $gate_name] GCLK $corner_name] - $corner_mean}
+    }]
+    puts [format "Gated branch offset against the register mean at %s: %.1f to %.1f ps (mean %.1f ps)" $corner_name \
+        [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $corner_mean]
     set offsets [lmap macro_name $macro_names {
         expr {[clock_arrival_ps [get_pins $macro_name/rclk] $corner_name] - $corner_mean}
     }]
     puts [format "Macro clock offset against the register mean at %s: %.1f to %.1f ps" $corner_name \
         [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
+
+puts [format "Register tree: mean arrival %.1f ps at slow, %d free tree nets" \
+    [mean_clock_arrival clk slow] [dict size $drivers]]
 
 # -----------------------------------------------------------------------------
 # Constraints on the built tree
@@ -336,6 +345,10 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 clock_drivers_size 60.0 4
 detailed_placement
 estimate_parasitics -placement
+
+# A gate's enable now reaches every clone across the array, so the enable
+# nets are buffered before timing repair.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing_helper
 source $::env(HOOKS_DIR)/regions.tcl
 regions_adopt

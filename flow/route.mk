@@ -29,7 +29,7 @@ ROUTE_PLACE_STAMP ?= $(FLOW_STAMPS)/place-$(PLACE_HASH)
 # -----------------------------------------------------------------------------
 # Content hashes of each stage's inputs
 # -----------------------------------------------------------------------------
-CTS_INPUTS   := $(addprefix $(FLOW_PROJECT)/flow/,backend.mk cts.tcl post_cts.tcl clock_gates.tcl clock_split.tcl)
+CTS_INPUTS   := $(addprefix $(FLOW_PROJECT)/flow/,backend.mk cts.tcl post_cts.tcl clock_gates.tcl clock_split.tcl gate_clones.tcl)
 GRT_INPUTS   := $(addprefix $(FLOW_PROJECT)/flow/,grt.tcl post_grt.tcl)
 ECO_INPUTS   := $(addprefix $(FLOW_PROJECT)/flow/,eco.tcl clock_split.tcl)
 FINAL_INPUTS := $(FLOW_PROJECT)/flow/final_report.tcl
