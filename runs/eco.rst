@@ -36,6 +36,15 @@ the stage since then:
 Each session prints its figures on lines that start with ``ECO``, and the
 stage's make rule fails unless each session printed its closing line.
 
+The ``ECO`` lines quoted in this record were printed by ``flow/eco.tcl`` as
+committed at the commits named with them, and the router and resizer lines
+come from the same sessions' logs. The databases of runs ``signoff_third``
+and ``signoff_fourth`` are no longer kept, and the flow as committed now
+builds neither of them, so none of these figures has been regenerated. The
+trials and analyses below that ran by hand or by scripts outside the
+repository are marked where they are quoted. Section 7.5 gives the figures
+that the repository's own scripts regenerate on release 1.0.
+
 2. How the stage was made to route
 ----------------------------------
 
@@ -79,6 +88,10 @@ buffers (worst register clock slew 28.2 to 11.1 ps), re-routed 276 nets and
 ended with no router violation. ``gcd`` is far from timing on this platform
 (about -250 ps), so its setup figures say nothing about the repair.
 
+These trials ran by hand in a scratch folder that is not kept, and no script
+in the repository repeats them, so the figures of this section cannot be
+regenerated.
+
 3. Clock slew behind the write stage's clock gates
 --------------------------------------------------
 
@@ -106,6 +119,10 @@ registers are the clock slew misses of the earlier sign-offs.
 The lasting fix belongs in the tree stage: those registers' clock gates
 should get subtrees whose level-two buffers sit among their sinks. It was
 not run here.
+
+The subtree figures and the ``CTS_BUF_DISTANCE`` trial were taken by hand on
+run ``signoff_third``'s tree database, which is not kept, so they cannot be
+regenerated.
 
 
 4. The block's run
@@ -266,7 +283,9 @@ repair step lost its guide restore, which only served the incremental route;
 its placement, cells and figures are those of section 5, and its database
 (``5_2_eco_placed.odb`` of section 5, kept in ``build``) was the input of both
 runs below. Both ran by a shell script outside the repository that repeats
-the make rule's commands from the reroute step on, on fourteen threads.
+the make rule's commands from the reroute step on, on fourteen threads, so
+their ``ECO`` lines are those of ``flow/eco.tcl``'s reroute and extract
+steps. Neither database is kept (section 1).
 
 6.1 Plain full route
 ~~~~~~~~~~~~~~~~~~~~
@@ -289,7 +308,9 @@ net (``_16096_``) carried 12.9 fF in the router's database and 23.7 fF
 after the new route, with a slew of 402 ps, into the write data of a row-1
 context macro. Comparing the two extractions net by net: the total
 capacitance is the same (106.7 and 106.1 pF), but 129 nets gained 5 fF or
-more, 461 gained 2 fF or more and 548 lost 2 fF or more. The global route,
+more, 461 gained 2 fF or more and 548 lost 2 fF or more. That comparison
+was made by commands outside the repository on two SPEF files that are not
+kept, so its figures cannot be regenerated. The global route,
 made again without regard to timing, gives other nets the detours, and some
 of them are on the critical paths that the repair had just closed.
 
@@ -298,7 +319,9 @@ of them are on the critical paths that the repair had just closed.
 
 The global route of the same repaired database was run three times, side by
 side on four threads each, by a trial script outside the repository, and
-judged by the global route's own estimates (SS setup, FF hold):
+judged by the global route's own estimates (SS setup, FF hold). The script
+and the database are not kept, so the figures of the table below cannot be
+regenerated:
 
 .. list-table:: Global route of the repaired database
    :header-rows: 1
@@ -387,7 +410,12 @@ The analyses and trials below ran by scripts outside the repository on the
 routed database of section 6.3 and its extracted parasitics, read for each
 corner. The machine that held that database and the trial logs was lost
 before the trials were complete, so the figures are those written down
-while they ran; the stage that they led to (section 8) ran afresh.
+while they ran; the stage that they led to (section 8) ran afresh. No
+figure of sections 7.1 to 7.4 can be regenerated, because no committed flow
+step rebuilds that database. The measurement of section 7.1 is now
+``scripts/macro_slack.tcl``, and the trials of sections 7.2 to 7.4 became
+the split and vt steps of ``flow/eco.tcl``. What these give on release 1.0
+is in section 7.5.
 
 7.1 Setup at the context macros
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -427,6 +455,11 @@ closes them: their write paths and their read paths together need about
 0.5 to 23 ps more than one cycle allows, and the data paths themselves must
 get faster. Only the completion bank could be closed by its clock alone.
 
+The table was taken by a script outside the repository on the lost
+database, so it cannot be regenerated. ``scripts/macro_slack.tcl`` (``make
+macro-slack``) now takes the same two slacks and their sum for every macro;
+section 7.5 gives its figures on release 1.0.
+
 7.2 Slew at FF
 ~~~~~~~~~~~~~~
 
@@ -445,6 +478,11 @@ read for each corner by name, it showed the 21 slew violations that the
 sign-off found and a hold WNS of 10.2 ps at FF (the sign-off: 8.2 ps). The
 extraction step now reads it for each corner.
 
+The net figures, the probe at 256 ps and the comparison of the two ways of
+reading the SPEF ran on the lost database and cannot be regenerated. The
+split step of ``flow/eco.tcl`` now looks for such nets at the library's 320
+ps (section 7.5). The probe at 256 ps is not part of any committed script.
+
 7.3 Threshold-voltage swap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -461,6 +499,11 @@ own reports, so the stage takes its figures from an extraction in a
 session of its own. The SLVT share stays far below the specification's 25%
 of cells.
 
+The trial's figures (272 cells, the cell counts by threshold voltage and
+the -1,309.6 ps reading) cannot be regenerated. Its committed form is the
+vt step of ``flow/eco.tcl`` (``ECO_STEP=vt``), with up to 12 rounds and SLVT
+held under 20% of cells; section 7.5 gives its lines on release 1.0.
+
 7.4 Fanout split
 ~~~~~~~~~~~~~~~~
 
@@ -474,6 +517,68 @@ the split, 7,813 nets whose guides the incremental global route had changed
 got their old guides back, and 16 nets were left to route. Its detailed
 route was in its first iteration, with 258 violations at 40% of it, when
 the machine was lost.
+
+These figures cannot be regenerated. The committed form of the split is
+the split step of ``flow/eco.tcl`` (``ECO_STEP=split``, ``eco_fanout_split``),
+at the library's 320 ps instead of 256 ps.
+
+7.5 Regenerated on release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/macro_slack.tcl`` ran on the final database of the release 1.0
+build (run record ``release``) with the sign-off's extracted parasitics at
+SS, two threads::
+
+   SLACK_ODB=build/route/results/asap7/vienne_ere/base/6_final.odb \
+   SLACK_SPEF=build/signoff/vienne_ere/parasitics/SS.spef \
+   openroad -no_init -threads 2 -exit scripts/macro_slack.tcl
+
+It read a setup WNS of +13.0 ps at SS in ``func``, the sign-off's own
+figure. The macros of the table in section 7.1 are compared below. The
+figures differ because the database differs: the quoted ones are run
+``signoff_fourth``'s, the new ones release 1.0's.
+
+.. list-table:: Worst setup slack at SS into and out of the macros of section 7.1 (ps)
+   :header-rows: 1
+
+   * - Macro
+     - Write side, quoted / 1.0
+     - Read side, quoted / 1.0
+     - Sum, quoted / 1.0
+   * - context row 0, lane 0 (w0r0)
+     - -10.9 / +59.3
+     - +10.4 / +49.8
+     - -0.5 / +109.1
+   * - context row 0, lane 3 (w0r3)
+     - -31.0 / +42.9
+     - +14.2 / +46.6
+     - -16.8 / +89.5
+   * - context row 3, lane 1 (w3r1)
+     - -48.2 / +16.7
+     - +24.8 / +63.0
+     - -23.4 / +79.7
+   * - completion bank 0
+     - -17.5 / +50.7
+     - +352.0 / +353.1
+     - +334.5 / +403.9
+
+On release 1.0 every one of the 22 macros has a positive sum. The smallest
+is that of w3r1 (+79.7 ps), and the smallest write-side slack is also
+w3r1's (+16.7 ps), followed by completion bank 1 (+21.2 ps).
+
+The split and vt steps of ``flow/eco.tcl`` ran in the release build's own
+post-route stage, and their lines are in its logs (``5_2_eco_split.log``
+and ``5_2_eco_vt.log``)::
+
+   ECO split: 0 nets over 320 ps with at least 16 loads, 0 buffers added
+   ECO vt: round 1, 166 endpoints under 10.0 ps (worst -61.4 ps), 655 candidates, 655 swapped, 0 left alone for hold
+   ECO vt: round 2, 8 endpoints under 10.0 ps (worst -22.0 ps), 42 candidates, 42 swapped, 0 left alone for hold
+   ECO vt: 697 cells swapped, worst setup endpoint 13.0 ps, threshold voltages R 39024 L 21068 SL 2972
+
+The vt step swapped 697 cells on release 1.0 against 272 in the trial of
+section 7.3, on a different database, and found no cell to leave alone for
+hold. SLVT cells make up 4.7% of the 63,064 cells that the step counts by
+threshold voltage.
 
 8. The stage from commit 003cab9
 --------------------------------

@@ -43,7 +43,14 @@ solve, it divided one level's sheet resistance (or resistance per cut) by
 1,000, solved both rails again and restored the kit value, one level at a
 time. Two such runs of six levels each took about five minutes on two
 threads. The first solve of both runs matched the estimate's voltage files
-byte for byte.
+byte for byte. That driver is not kept, and plan C's study database no
+longer exists, so the figures of sections 2 and 3 cannot be regenerated as
+quoted. ``scripts/ir_levels.tcl`` (``make ir-levels``) now does the same
+work from the repository: it sources ``flow/ir_estimate.tcl``, takes each
+macro group's worst drop, the M6 straps over it and the worst cells from the
+estimate's voltage files, and then solves both rails again with one level at
+a time near-ideal. Section 7 compares its figures on the placed database of
+release 1.0 with those quoted here.
 
 2. Drop by Macro and Cell
 -------------------------
@@ -88,6 +95,11 @@ Cell                                             Power (uW)  Location (um)   VDD
 ===============================================  ==========  ==============  ========  ========
 
 Nine cell pins exceed 10 mV on VDD and eight on VSS, and none exceeds 21 mV.
+
+Both tables of this section come from the driver outside the repository on
+plan C's study database (section 1). Section 7 gives what
+``scripts/ir_levels.tcl`` finds on release 1.0: the macro figures agree
+within 0.1 mV, the cell figures do not.
 
 3. Drop by Level
 ----------------
@@ -136,6 +148,10 @@ gate then drops about 2 mV. The block's worst then moves to the macros
 (12.3 to 13.6 mV). Splitting the gate's load or placing it next to an M5
 strap would act on this spot. Neither was run.
 
+The shares in the table above come from the driver outside the repository
+and cannot be regenerated on their database. Section 7 gives the shares that
+``scripts/ir_levels.tcl`` finds on release 1.0.
+
 4. Comparison with the First Pass
 ---------------------------------
 
@@ -155,6 +171,13 @@ Plan C placement      revised     2.14%, 15.0   2.16%, 15.1   stage 4 clock gate
 Drops are in mV. On the first-pass placed database the estimate came within
 0.01% of the sign-off's VDD figure.
 
+The three estimate rows are ``flow/ir_estimate.tcl``'s figures on placed
+databases that are not kept. The first-pass placement with the revised grid
+was a trial that no committed flow step rebuilds, and the first-pass
+placement itself comes from a floorplan that the flow no longer builds, so
+these rows cannot be regenerated. Section 7 gives the estimate on release
+1.0's placement.
+
 5. Not Checked
 --------------
 
@@ -164,10 +187,164 @@ activity of 0.2 instead of the workload, and the clock gates are counted with
 their clocks always running. Detailed routing, which may move the clock gates,
 had not run on plan C when the estimate was made. M3 and M9 were not varied.
 
-5. Sign-off
+6. Sign-off
 -----------
 
 The ``signoff`` ir check on the routed database of run ``signoff_second``,
 at the workload's 205.1 mW, gave a worst drop of 18.8 mV (2.68%), inside the
 3% limit, against 8.07% in run ``signoff_first``. Its figure lies 3.8 mV above
 this estimate, which used a uniform activity and placement parasitics.
+
+7. Regenerated on Release 1.0
+-----------------------------
+
+``scripts/ir_levels.tcl`` ran on the placed database of the release 1.0
+build (run record ``release``), which has plan C's macro placement and the
+grid of section 1, on two threads::
+
+   PLACED_ODB=build/route/results/asap7/vienne_ere/base/3_place.odb \
+   openroad -no_init -threads 2 -exit scripts/ir_levels.tcl
+
+Its estimate gave the macros 168.7 mW (168.8 mW quoted) and the cells 29.6
+mW at TT (31.9 mW quoted). The figures below set the quoted ones, from plan
+C's study database, against release 1.0's. Like every figure of this record
+they are estimates.
+
+.. list-table:: Estimate and macro groups, quoted against release 1.0 (mV)
+   :header-rows: 1
+
+   * - Figure
+     - VDD, quoted / 1.0
+     - VSS, quoted / 1.0
+   * - Block worst
+     - 15.0 (2.14%) / 17.4 (2.49%)
+     - 15.1 (2.16%) / 16.6 (2.37%)
+   * - Context row 0
+     - 10.1 / 10.1
+     - 9.7 / 9.7
+   * - Context row 1
+     - 9.3 / 9.3
+     - 9.7 / 9.7
+   * - Context row 2
+     - 13.5 / 13.6
+     - 13.4 / 13.4
+   * - Context row 3
+     - 9.4 / 9.4
+     - 8.1 / 8.1
+   * - Free-line FIFOs
+     - 12.6 / 12.6
+     - 13.5 / 13.5
+   * - Completion
+     - 9.3 / 9.2
+     - 7.5 / 7.4
+   * - Stage 4 clock gate
+     - 15.0 / 17.4
+     - 15.1 / 16.6
+   * - Stage 1, 2, 3 clock gates
+     - 11.8, 8.2, 6.8 / 9.3, 11.7, 10.5
+     - 10.7, 9.6, 7.6 / 9.9, 12.0, 10.1
+   * - Cell pins over 10 mV
+     - 9 / 16
+     - 8 / 15
+
+The M6 strap counts per group are the same (3, 3, 2, 4, 3 and 4). The
+macro figures agree within 0.1 mV, since the macros and the grid have not
+moved. The cells have: the stage 4 clock gate now sits at (84.24, 136.89)
+um instead of (97.09, 78.57) um, and draws 242 uW instead of 248 uW. It is
+still the block's worst cell, but it drops 2.4 mV more on VDD and 1.5 mV
+more on VSS, and the block's estimate rises from 2.14% to 2.49%, still
+inside the 3% limit. The cells beside it on the same rails take the next
+places.
+
+The shares by level, measured as in section 3, are listed below as quoted /
+release 1.0. The reference points are the same macros (context row 2
+g_read[2] on VDD, FIFO lane 1 on VSS) and the stage 4 clock gate at its new
+place.
+
+.. list-table:: Share of each level, quoted against release 1.0 (mV)
+   :header-rows: 1
+
+   * - Level
+     - VDD macro
+     - VDD cell
+     - VSS macro
+     - VSS cell
+     - Worst VDD/VSS
+   * - M1 + M2
+     - 0.0 / 0.0
+     - 12.9 / 10.2
+     - 0.1 / 0.1
+     - 12.7 / 9.7
+     - 13.6/13.5 / 13.6/13.5
+   * - V1-V4
+     - 1.1 / 1.1
+     - 13.4 / 12.7
+     - 1.8 / 1.8
+     - 13.2 / 12.2
+     - 12.5/12.3 / 12.5/12.3
+   * - M4
+     - 2.9 / 2.9
+     - 0.0 / 0.0
+     - 2.6 / 2.6
+     - 0.0 / 0.0
+     - 15.0/15.1 / 17.4/16.6
+   * - V4
+     - 1.1 / 1.1
+     - 0.9 / 1.0
+     - 1.7 / 1.7
+     - 0.9 / 0.9
+     - 14.1/14.2 / 16.5/15.7
+   * - M5
+     - 3.6 / 3.6
+     - 0.8 / 3.5
+     - 1.9 / 1.9
+     - 1.3 / 3.2
+     - 14.2/13.8 / 13.9/13.3
+   * - V5
+     - 0.7 / 0.7
+     - 0.2 / 0.2
+     - 0.7 / 0.7
+     - 0.2 / 0.2
+     - 14.8/14.9 / 17.3/16.4
+   * - M6
+     - 4.8 / 4.9
+     - 0.5 / 0.3
+     - 5.5 / 5.5
+     - 0.5 / 0.3
+     - 14.4/14.6 / 17.1/16.3
+   * - V6
+     - 3.4 / 3.4
+     - 0.3 / 1.0
+     - 2.4 / 2.3
+     - 0.3 / 0.9
+     - 14.6/14.8 / 16.4/15.7
+   * - M7
+     - 1.5 / 1.5
+     - -0.1 / 0.5
+     - 1.9 / 1.9
+     - 0.1 / 0.4
+     - 15.1/15.0 / 17.0/16.2
+   * - V7
+     - 0.3 / 0.3
+     - 0.0 / 0.1
+     - 0.3 / 0.3
+     - 0.0 / 0.1
+     - 15.0/15.1 / 17.3/16.5
+   * - M8
+     - 0.3 / 0.3
+     - 0.0 / 0.1
+     - 0.7 / 0.7
+     - 0.0 / 0.1
+     - 14.9/15.1 / 17.3/16.5
+   * - V8
+     - 0.1 / 0.1
+     - 0.0 / 0.0
+     - 0.2 / 0.2
+     - 0.0 / 0.0
+     - 15.0/15.1 / 17.4/16.5
+
+At the macros every share agrees within 0.1 mV, so the conclusions of
+section 3 on M4 to M7 stand. At the clock gate the rails and the stacks from
+M2 to M5 still carry most of the drop, and M5 now takes 3.5 mV on VDD
+instead of 0.8 mV. With ideal rails or stacks the block's worst moves to the
+macros, as quoted.

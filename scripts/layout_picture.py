@@ -16,7 +16,7 @@ colours = {
     "u_registers": 0xbcbd22, "u_bist_context": 0x7f7f7f, "u_bist_freeline": 0x7f7f7f,
     "u_bist_completion": 0x7f7f7f, "top": 0xd8d8d8,
     "u_context.lane0": 0xd62728, "u_context.lane1": 0xe7969c, "u_context.lane2": 0x393b79,
-    "u_context.lane3": 0x9c9ede,
+    "u_context.lane3": 0x9c9ede, "legend": 0x000000,
 }
 
 layout = db.Layout()
@@ -56,6 +56,34 @@ if "congestion" in globals():
             x0, y0, x1, y1 = (float(value) for value in match.groups())
             top.shapes(layer_of("congestion")).insert(db.DBox(x0 - 1, y0 - 1, x1 + 1, y1 + 1))
 
+# Legend beside the die: one swatch per unit and layer drawn, on the layer
+# that it names, with its label as polygons so that it scales with the die
+drawn = {layer for layer in layers if top.shapes(layers[layer]).size() > 0}
+entries = [("u_parser", "parser"), ("u_crc", "CRC"), ("u_context", "context")]
+entries += [(f"u_context.lane{lane}", f"  lane {lane}") for lane in range(4)]
+entries += [("u_freeline", "free-line"), ("u_write", "write"), ("u_completion", "completion"),
+            ("u_credit", "credit"), ("u_registers", "registers"), ("u_bist_context", "BIST"),
+            ("top", "other"), ("macro", "macro"), ("keepout", "keep-out"), ("tap", "tap"),
+            ("congestion", "overflow")]
+bist = {"u_bist_context", "u_bist_freeline", "u_bist_completion"}
+entries = [(name, label) for name, label in entries
+           if name in drawn or (name == "u_bist_context" and bist & drawn)]
+
+extent = top.dbbox()
+size = extent.height() / 64
+pitch = size * 1.6
+font = db.TextGenerator.default_generator()
+# The default font's capitals are 0.7 um tall at a magnification of 1.
+magnification = size * 0.9 / 0.7
+x = extent.right + size * 2
+y = extent.top - size
+for name, label in entries:
+    top.shapes(layer_of(name)).insert(db.DBox(x, y - size, x + size, y))
+    text = font.text(label, layout.dbu, magnification, False, size * 0.04)
+    text.move(db.DVector(x + size * 1.6, y - size * 0.95).to_itype(layout.dbu))
+    top.shapes(layer_of("legend")).insert(text)
+    y -= pitch
+
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -74,4 +102,5 @@ for name, index in layers.items():
 view.max_hier()
 view.zoom_fit()
 width = int(globals().get("width", "800"))
-view.save_image(globals()["png"], width, int(width * 1.28))
+extent = top.dbbox()
+view.save_image(globals()["png"], width, int(width * extent.height() / extent.width()) + 8)
