@@ -83,6 +83,10 @@ if missing:
 text = open(netlist).read()
 text, renamed = re.subn(r"^(\s*\w+_ASAP7_75t)_(L|SL)(\s)", r"\1_R\3", text, flags=re.M)
 
+# Every clock gate size has the function of ICGx1, whose own model does not
+# race, so the larger gates that the tree stage chose are read as ICGx1.
+text, resized_gates = re.subn(r"^(\s*)ICGx(?!1_)\w+_ASAP7_75t_R(\s)", r"\1ICGx1_ASAP7_75t_R\2", text, flags=re.M)
+
 macros = {}
 for w in range(4):
     for r in range(4):
@@ -106,7 +110,8 @@ if unmodelled:
 absent = [f"{name} ({cell})" for name, cell in macros.values()
           if not re.search(r"^\s*" + cell + r"\s+\\" + re.escape(name) + r"\s", text, flags=re.M)]
 verdict("macros", not absent,
-        f"22 macro instances in {args.netlist}, {renamed} LVT and SLVT cells read as RVT" if not absent
+        f"22 macro instances in {args.netlist}, {renamed} LVT and SLVT cells read as RVT, "
+        f"{resized_gates} larger clock gates read as ICGx1" if not absent
         else "not in the netlist: " + ", ".join(absent))
 if absent:
     finish()
