@@ -338,3 +338,93 @@ The findings are listed below.
      - M5 over every macro at 1.35 um per net, M6 over the FIFO row at
        5.4 um, M7 everywhere at 5.4 um, and M8 and M9 at 7.2 um.
      - Power grid record, `signoff` ir
+
+5. Review of the clock plan of release 1.1
+==========================================
+
+The clock plan of release 1.1 (Vienne-ERE specification, section 11.1) was
+reviewed with the requirements and the specification alone, before its
+first full run. The findings are listed below. Findings K3 to K5 describe
+skew that the plan leaves to hold repair, and the run that covers each is
+named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - K1
+     - Gated registers are expected within about 50 ps of the mean, and the
+       limit for port registers is 45 ps. A gated port register, such as an
+       `lw_*` register behind a write-stage gate, could miss it.
+     - serious
+     - No change to the plan. The gates are hung against the free
+       registers' arrival, and the port registers are measured at every
+       corner.
+     - `signoff` clocks (port skew), `make clock-report` (ports)
+   * - K2
+     - The level table leaves out the gates and macro buffers hung on the
+       free tree after it is built. A 40 um stub and a gate pin add 6 to
+       8 fF to a branch net of 15 to 20 fF, unevenly, and slow every
+       register below that net.
+     - serious
+     - The tree stage measures the arrivals again after each pass of
+       hanging, chooses taps against the measured delays, and sizes every
+       driver for its sinks' slew. Gates as sinks of the tree builder were
+       tried and rejected (clock tree record of release 1.1, attempt 4).
+     - Tree hook's branch offsets, `make clock-report`
+   * - K3
+     - Copies with no logic between a free and a gated register (S3 state
+       into S4, S4 into S5) see up to about 72 ps of skew at SS with OCV,
+       more than a flop's clock to output.
+     - serious
+     - Hold repair to 22 ps at the tree and global-route stages and to
+       10 ps after routing, at SS and FF, covers such paths. Hold cells
+       are counted in the run's area and power.
+     - `signoff` slack (hold), run `signoff_seventh`
+   * - K4
+     - Scan links are stitched by location, not by clock cluster, so links
+       between branches are K3's case in every mode.
+     - serious
+     - The same hold repair covers every SI pin in every mode. No SI pin is
+       excepted.
+     - `signoff` slack (hold, shift mode), `make scan-shift`
+   * - K5
+     - The macros' 40 ps offset is set at SS. At FF it is about 20 to 24 ps,
+       and a gated launch register late by 50 ps removes it, so macro
+       inputs still need delay cells. The plan names `DFFHQNx1`, which scan
+       replacement removes.
+     - minor
+     - Delay cells from hold repair remain the plan for macro inputs
+       (section 11.2). The cell name is a synthesis figure and stands as
+       such.
+     - `signoff` slack (hold at macro inputs)
+   * - K6
+     - The text named four or five branch levels while the table summed
+       three or four, and the level-4 delay was one figure over a load of
+       20 to 50 fF.
+     - minor
+     - Corrected: the free registers sit four or five buffers below the
+       tree root, that is two or three `BUFx12` levels and one `BUFx16f`
+       level above the leaf. The spread is stated as a range.
+     - Specification, section 11.1
+   * - K7
+     - `bist_select` is held by case analysis in both `func` and `bist`, so
+       its path to the 22 collars' selects is timed in no mode.
+     - minor
+     - Not part of the clock plan. The case analysis is unchanged since
+       release 1.0 and carries its reason in the SDC. Whether the select
+       may switch during traffic is left open.
+     - Open item in the README
+   * - K8
+     - The clock pin lies over a context bank, so a root buffer cannot
+       stand right beside it.
+     - minor
+     - The buffer is legalized into the nearest row, and its input net runs
+       over the bank on M5, where the macros leave the layer free. The port
+       driver's delay to it was 29 ps at SS on the trial placement.
+     - Tree hook, clock path of attempt A

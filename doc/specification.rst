@@ -681,12 +681,72 @@ is 25 ps for setup and 10 ps for hold in every mode. Timing is signed off at
 SS (0.63 V, 100 C) and FF with 5% OCV on cells and nets and 10% on the
 macros, whose Liberty is typical only.
 
-The clock tree is built by the project's script from the south pin, with a
-trunk along the array's north-south axis, of SLVT buffers (`BUFx16f` at the
-root, `BUFx12` elsewhere), which cut the insertion delay by about a tenth
-against LVT for a few hundred cells of leakage (clock tree record). Gated branches are listed to the
-tree builder so that they are balanced with free ones. Registers at the ports
-must arrive within 45 ps of the mean, and clock slew stays under 60 ps at TT.
+Registers at the ports must arrive within 45 ps of the mean register
+arrival, and clock slew stays under 60 ps at TT.
+
+11.1 Clock tree
+---------------
+
+The tree of release 1.1 has three parts, all of SLVT cells.
+
+1. A `BUFx24` root buffer beside the `clk` pin, so that the port's specified
+   `BUFx2` driver sees one short net.
+2. An H-tree over the 3,744 free registers, built by the tree builder from
+   a `BUFx16f` root at their centre, about 80 um north of the pin. Leaf
+   clusters hold 20 registers within 30 um, about 190 of them, so a
+   register sits four or five buffers below the root: two or three `BUFx12`
+   branch levels, one `BUFx16f` level and the leaf.
+3. The clock gates. Each of the 69 gates of the RTL is cloned per cluster of
+   its registers, at most 40 of them within a half perimeter of 60 um, and
+   each gate or clone drives its cluster directly. The write stage's four
+   gates, whose 512 to 909 beat registers span the array, get tens of
+   clones each. Every gate is hung on the free tree net whose registers
+   arrive one gate delay after that net, within 40 um (60 um where none
+   is). The gated registers then arrive with the free ones, one cell below
+   the tree as the free registers are below their leaf buffers, and no
+   delay chain is needed to balance them.
+
+In release 1.0 the tree builder put the gates on a tree of their own and
+each gate's registers on a subtree below it, and balanced the free registers
+against them with six delay buffers on the register tree and 31 more ahead
+of early gates. Together with the port driver's 80 ps into 22 fF, that gave
+385.4 ps of mean register latency at SS (clock tree record of release 1.1).
+
+The expected latency at SS, derived level by level from the library and the
+placement before the first full run, is listed below. A stage's delay
+includes its output wire.
+
+==================================  ====================  ==========  ==========
+Stage                               Cell                  Load (fF)   Delay (ps)
+==================================  ====================  ==========  ==========
+Port driver to the root buffer      `BUFx2` (specified)   8           29
+Root buffer to the tree root        `BUFx24`              19          34
+Tree root, trunk to level 1         `BUFx16f`             16          45
+Two or three branch levels          `BUFx12`              15 to 20    29 to 35 each
+Last branch level                   `BUFx16f`             20 to 50    24 to 35
+Leaf to registers                   `BUFx12`              20 to 30    37
+Gate to registers (instead of       `ICGx3` to `ICGx8DC`  10 to 50    31 to 45
+the leaf)
+==================================  ====================  ==========  ==========
+
+With two `BUFx12` levels the free registers arrive at about 240 ps, and with
+three at about 270 ps. The mean is expected between the two, about 250 ps at
+SS, against the target of 280 ps. The gates and macro buffers hung on the
+branch nets afterwards load them unevenly, so the tree stage measures the
+arrivals again after hanging them. The gates are sized for their sinks' slew
+(`ICGx3` first, stepped up to `ICGx8DC` where a sink is over 60 ps at SS),
+so their delay varies by about 15 ps, and a gate that finds no tree net at
+the right arrival within reach comes late. The gated registers are therefore
+expected within about 50 ps of the mean, and the registers at the ports,
+most of them free, within the 45 ps limit.
+
+A gate's enable now drives every clone of the gate, across the array for
+the write stage. The enable nets are buffered after the tree is built and
+are timed as the clones' clock-gating setup checks, whose clock arrives one
+cell earlier than the registers' clock.
+
+11.2 Macro clocks
+-----------------
 
 The macros' clock pins hang on the register tree, not on a tree of their own,
 and arrive 40 ps ahead of the mean register arrival (designed offset,
@@ -699,6 +759,9 @@ offset every macro input would need delay cells. The early clock also moves the
 read data earlier on the critical read path, and costs setup time only on the
 short address and write-data paths. Remaining hold shortfalls are fixed with
 delay cells placed in the channels.
+
+11.3 Critical paths
+-------------------
 
 The critical paths and their first budgets at SS are listed below (estimates,
 replaced by the run records).

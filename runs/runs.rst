@@ -329,3 +329,75 @@ so all of them are estimates until sign-off extraction.
      - 0
      - 0 (DRC clean, LVS clean)
      - 8,194.8 (placement check)
+   * - tree attempt 1 (clock_tree_1_1)
+     - work tree before 986c698
+     - clock tree: gates cloned into 483 (24 within 30 um), stopped in the tree hook (script fault)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+   * - tree attempt 2 (clock_tree_1_1)
+     - work tree before 986c698
+     - clock tree: gates cloned (28 within 45 um) and hung on the free tree, placement parasitics
+     - +1.0
+     - 0.0
+     - +20.5 at FF
+     - not routed
+     - not routed
+     - not measured
+   * - tree attempt 3 (clock_tree_1_1)
+     - work tree before 986c698
+     - clock tree report only: gates on branch nets alone, gated branches -85.7 to +88.3 ps
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not measured
+   * - tree attempt 4 (clock_tree_1_1)
+     - work tree before 986c698
+     - clock tree, gates as sinks of one tree: hold repair at -119.4 ps not converging (stopped)
+     - not recorded
+     - not recorded
+     - -119.4 at FF
+     - not routed
+     - not routed
+     - not measured
+   * - tree attempt 5 (clock_tree_1_1)
+     - work tree before 986c698
+     - clock tree, macros hung after the far-sink split
+     - -2.6
+     - -3.8
+     - +20.4 at FF
+     - not routed
+     - not routed
+     - not measured
+   * - tree attempt A (clock_tree_1_1)
+     - work tree before 986c698
+     - global route with repair, clusters of 28 within 45 um
+     - +1.4
+     - 0.0
+     - +21.8 at FF
+     - 0
+     - not routed
+     - not measured
+   * - tree attempt B (clock_tree_1_1)
+     - 986c698
+     - global route with repair, clusters of 40 within 60 um
+     - +10.3
+     - 0.0
+     - +22.0 at FF
+     - 0
+     - not routed
+     - not measured
+   * - tree attempt C (clock_tree_1_1)
+     - work tree after 986c698
+     - clock tree, gates against the free mean and a second far-sink split: 6,501 hold buffers (withdrawn)
+     - -3.8
+     - -4.2
+     - +5.8 at FF
+     - not routed
+     - not routed
+     - not measured
