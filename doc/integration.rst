@@ -9,14 +9,20 @@ and each is one clock domain at 1.1 GHz. The ports and registers are specified
 in the Vienne-ERE interface document, and the design behind them in the
 Vienne-ERE specification.
 
-Every figure below names the run it comes from. Run `signoff_sixth` (flow of
-commit 6eda71e, built by `make signoff` from an empty build folder) is the
-latest routed database and the source of the hand-off views described here.
-It is signed off: the sign-off command gave SIGNOFF PASS on its final
-database, and the project's own checks, which `make signoff` runs after it,
-passed (section 10). Its post-route stage swapped the threshold voltage of
-697 cells for setup (run record `signoff_sixth`). Timing, power and drop
+Every figure below names the run it comes from. Run `signoff_seventh`
+(release 1.1, built by `make signoff` from an empty build folder on a clean
+clone of commit 986c698) is the latest routed database and the source of the
+hand-off views described here. It is signed off: the sign-off command gave
+SIGNOFF PASS on its final database, and the project's own checks, which
+`make signoff` runs after it, passed (section 10). Timing, power and drop
 figures rest on the typical-only views of the SRAM macros and are estimates.
+
+Release 1.1 differs from release 1.0 (run `signoff_sixth`) in its clock tree
+(Vienne-ERE specification, section 11.1). The clock gates are cloned per
+register cluster and hung on the free register tree, a `BUFx24` root buffer
+is placed at the `clk` pin, and the tree has no delay chains. The post-route
+stage of run `signoff_seventh` swapped the threshold voltage of 669 cells for
+setup (run record `signoff_seventh`).
 
 
 1. Block
@@ -27,18 +33,18 @@ instance, and of the eight that the chip carries, are listed below. Placed
 cells are the standard cells of the final database without fill and tap
 cells, as the sign-off counts them.
 
-====================================  ====================  ===============  ===============
+====================================  ====================  ===============  =================
 Item                                  One instance          Eight instances  Run
-====================================  ====================  ===============  ===============
+====================================  ====================  ===============  =================
 Die, x by y                           134.568 x 168.210 um                   frozen outline
 Die area                              22,635.7 um2          181,085 um2      frozen outline
 Core, inset 1.08 um on every side     132.408 x 166.050 um                   frozen outline
 SRAM macros                           22                    176              all runs
-Placed cells                          58,097                464,776          `signoff_sixth`
-Standard-cell area                    8,194.8 um2           65,559 um2       `signoff_sixth`
-Power at the workload, TT (estimate)  205.2 mW              1.64 W           `signoff_sixth`
-Macro share of that power (estimate)  168.4 mW              1.35 W           `signoff_sixth`
-====================================  ====================  ===============  ===============
+Placed cells                          57,059                456,472          `signoff_seventh`
+Standard-cell area                    8,061.5 um2           64,492 um2       `signoff_seventh`
+Power at the workload, TT (estimate)  202.1 mW              1.62 W           `signoff_seventh`
+Macro share of that power (estimate)  168.4 mW              1.35 W           `signoff_seventh`
+====================================  ====================  ===============  =================
 
 Signals are routed on M1 to M7. The supply grid uses M1, M2 and M5 to M9, and
 its pins are on M9 (section 4). A reserved area at the northeast corner holds
@@ -118,32 +124,40 @@ command's SDC helper, so reading the hand-off SDC needs that command.
 -----------------
 
 The clock enters at `clk` on the south edge (x = 67.308 um in run
-`signoff_sixth`) and reaches the registers through the block's own tree. The
-latency from the pin to the registers is listed below for run
-`signoff_sixth`. The mean arrival, the skew, the port-register spread and the
-clock slew at TT are measured by the sign-off with extracted parasitics over
-the 8,944 registers, of which 1,602 are port registers. The slew at SS is the
+`signoff_seventh`) and reaches the registers through the block's own tree
+(section 11.1 of the Vienne-ERE specification). The latency from the pin to
+the registers is listed below for run `signoff_seventh`. The mean arrival,
+the skew, the port-register spread and the clock slew at TT are measured by
+the sign-off with extracted parasitics over the 8,944 registers, of which
+1,602 are port registers, and `make clock-report` gives the same figures by
+register group from the sign-off's parasitics. The slew at SS is the
 post-route stage's own figure, and the insertion delays are read from the
 timing models of the same run.
 
 =============================================  ============  ============  ============
 Figure                                         SS            TT            FF
 =============================================  ============  ============  ============
-Mean arrival at the registers                  385.4 ps      285.3 ps      232.4 ps
-Insertion delay in the model, early (rise)     226.1 ps      no model      156.0 ps
-Insertion delay in the model, late (rise)      319.6 ps      no model      222.9 ps
-Skew over all registers                        50.6 ps       42.1 ps       44.2 ps
-Port register farthest from the mean           18.9 ps       19.3 ps       20.7 ps
-Worst register clock slew                      54.8 ps       32.5 ps       not measured
+Mean arrival at the registers                  247.1 ps      189.8 ps      159.5 ps
+Insertion delay in the model, early (rise)     162.8 ps      no model      110.4 ps
+Insertion delay in the model, late (rise)      258.5 ps      no model      183.0 ps
+Skew over all registers                        76.5 ps       62.0 ps       58.0 ps
+Port register farthest from the mean           35.3 ps       28.2 ps       24.9 ps
+Worst register clock slew                      63.6 ps       53.3 ps       not measured
 =============================================  ============  ============  ============
+
+The mean arrival at SS was 385.4 ps in release 1.0 (run `signoff_sixth`), so
+a chip that balanced its tree for the earlier release must be balanced again.
+By group, the 3,744 free registers arrive at 225.1 ps on average at SS and
+the 5,200 registers behind clock gates at 262.9 ps.
 
 The chip's tree must deliver the clock to `clk` earlier than to its own
 registers by about the mean arrival, so that the budgets of section 3.1 line
 up with the chip's registers. The timing models carry the insertion delay as
 the early and late clock-tree paths of `clk`, which a chip-level timer uses
-for that balance. In run `signoff_sixth` every port register lies within
-20.7 ps of the mean at every corner, against a limit of 45 ps. The farthest
-at all three corners is the output register of `cq_data[1]`.
+for that balance. In run `signoff_seventh` every port register lies within
+35.3 ps of the mean at every corner, against a limit of 45 ps. The farthest
+at all three corners is the output register of `lw_data[179]`, which
+arrives before the mean (by 35.3 ps at SS).
 
 3.3 Timing models
 -----------------
@@ -152,7 +166,7 @@ The models hold a setup and hold constraint for every timed input and a clock
 to output arc for every timed output, all referred to the `clk` pin. They are
 written with propagated clocks from the extracted parasitics, and without the
 input driver cell, whose delay the chip's own netlist supplies. The clock to
-output ranges in the models of run `signoff_sixth`, as the hand-off check
+output ranges in the models of run `signoff_seventh`, as the hand-off check
 read them, are listed below. Both models hold setup and hold for all 764
 timed inputs, but the hand-off check does not print their ranges, so they
 were not measured in this run.
@@ -160,7 +174,7 @@ were not measured in this run.
 =================================  ======================  ======================
 Figure                             SS (0.63 V, 100 C)      FF
 =================================  ======================  ======================
-Clock to output, 844 outputs       396.2 to 660.7 ps       254.3 to 420.3 ps
+Clock to output, 844 outputs       297.0 to 530.0 ps       187.4 to 317.8 ps
 =================================  ======================  ======================
 
 There is no TT model.
@@ -173,8 +187,9 @@ The block has one supply pair, `VDD` and `VSS`, at 0.7 V typical. Both are
 pins on M9, as vertical straps across the core, and the chip joins its grid to
 them. The straps are listed at the end of the generated table of section 2.
 
-The grid of run `signoff_sixth` (``flow/pdn.tcl``) is listed below. Pitch is
-given per net, and each strap of one net is paired with one of the other net.
+The grid of run `signoff_seventh` (``flow/pdn.tcl``, unchanged since release
+1.0) is listed below. Pitch is given per net, and each strap of one net is
+paired with one of the other net.
 
 =========  ===========  ============  ==========  ==================================
 Layer      Direction    Width (um)    Pitch (um)  Use
@@ -189,8 +204,8 @@ M8         horizontal   1.6           7.2         core straps
 M9         vertical     1.6           7.2         block pins
 =========  ===========  ============  ==========  ==================================
 
-The static drop measured by the sign-off of run `signoff_sixth` is listed
-below. It is taken at the workload's activity at TT, 205.2 mW, with ideal
+The static drop measured by the sign-off of run `signoff_seventh` is listed
+below. It is taken at the workload's activity at TT, 202.1 mW, with ideal
 supplies at the M9 pins of each net (18 of `VDD`, 19 of `VSS`), and it rests
 on the typical-only macro views, so it is an estimate. Positions are given
 from the die's southwest corner.
@@ -198,11 +213,10 @@ from the die's southwest corner.
 =====  =========  ======  =====  ========================================
 Rail   Drop (mV)  Drop    Limit  Worst point
 =====  =========  ======  =====  ========================================
-VDD    13.5       1.93%   3%     context macro of write row 2, read 1
-                                 (59.1, 103.6 um)
-VSS    18.8       2.68%   3%     a buffer of the placement repair
-                                 (`place9963`, BUFx2) near the core's
-                                 centre (62.8, 60.5 um)
+VDD    13.5       1.93%   3%     context macro of write row 2, read 2
+                                 (69.6, 103.6 um)
+VSS    13.5       1.93%   3%     free-line FIFO macro of lane 1
+                                 (60.3, 157.9 um)
 =====  =========  ======  =====  ========================================
 
 The limit of 3% per rail is counted from the M9 pins. The drop of the chip's
@@ -219,18 +233,18 @@ the chip's process and voltage monitor and its sense wiring. It covers x =
 114.568 to 134.568 um and y = 144.210 to 168.210 um of the die. The block
 places no cell there and has no wiring on M1 to M7 there, as the floorplan
 check of `make signoff` confirmed on the final database of run
-`signoff_sixth`. Only its M8 and M9 supply straps may cross it (in run
-`signoff_sixth` they cover 32% of it on M8 and 38% on M9, with 3.33 um and
-2.09 um clear between straps), and the keep-out takes 480 um2, 2.2% of the
-core.
+`signoff_seventh`. Only its M8 and M9 supply straps may cross it (in run
+`signoff_seventh` they cover 32% of it on M8 and 38% on M9, with 3.33 um
+and 2.09 um clear between straps), and the keep-out takes 480 um2, 2.2% of
+the core.
 
 The keep-out also shortens two edges. No east pin lies above y = 142.210 um,
 and no north pin lies east of x = 112.568 um.
 
 The abstract must show the keep-out as an obstruction on M1 to M7, and must
 leave M8 and M9 open there apart from the block's own straps. The abstract of
-run `signoff_sixth` is obstructed over the whole keep-out on each of M1 to M7,
-and the hand-off check passes on it (section 9).
+run `signoff_seventh` is obstructed over the whole keep-out on each of M1 to
+M7, and the hand-off check passes on it (section 9).
 
 
 6. Reset and initialization
@@ -298,11 +312,13 @@ Register          Passing run                              Meaning
 The run length is 10N + 6 cycles for the largest group of N words, the
 128-word completion macros, so 1,286 cycles or 1.17 us, against a bound of
 20,000. The bench's BIST run measured 1,286 cycles on the RTL in the sign-off
-of run `signoff_sixth`. `make bist-netlist` ran the same test on the final
+of run `signoff_seventh`. `make bist-netlist` ran the same test on the final
 netlist of that run, and all 22 macros passed both marches of 1,286 cycles
-each (zero-delay simulation, run record `bist_netlist`). The sign-off's
-gate-level simulation also passed every bench run, the BIST run included, on
-that netlist.
+each (zero-delay simulation, run record `bist_netlist`). The tree's 243
+clock gates (`ICGx3` to `ICGx8DC`) were read as `ICGx1` in that simulation,
+because every size has the same function and the project's own `ICGx1` model
+does not race. The sign-off's gate-level simulation also passed every bench
+run, the BIST run included, on that netlist.
 
 
 8. Scan
@@ -316,10 +332,10 @@ are unchanged. Macros are outside the chains and are covered by BIST.
 
 Chain k serves the k-th strip of flops from the west, and its pins lie in the
 same order. `SDFH` has only an inverted output, so the polarity of each chain
-is recorded when the chains are stitched. Every chain of run `signoff_sixth`
-inverts, and `scan_out[k]` shows `scan_in[k]` inverted after 559 shift
-cycles. The chains are listed below, with pin positions in um from the west
-edge, as read from that run's final database.
+is recorded when the chains are stitched. Every chain of run
+`signoff_seventh` inverts, and `scan_out[k]` shows `scan_in[k]` inverted
+after 559 shift cycles. The chains are listed below, with pin positions in um
+from the west edge, as read from that run's final database.
 
 =======  ======  =======================  =======================  ========
 Chain    Flops   `scan_in` x (layer)      `scan_out` x (layer)     Output
@@ -344,9 +360,9 @@ Chain    Flops   `scan_in` x (layer)      `scan_out` x (layer)     Output
 
 One full load of 559 bits takes 5.59 us at 100 MHz. The project's shift
 simulation (`make scan-shift`), which `make signoff` runs after the sign-off,
-passed on the final database of run `signoff_sixth`. It traced the 16 chains
-from `scan_in[k]` to `scan_out[k]` through all 8,944 scan flops, found each
-chain inverting as recorded, and after 559 shifts read 256 bits at every
+passed on the final database of run `signoff_seventh`. It traced the 16
+chains from `scan_in[k]` to `scan_out[k]` through all 8,944 scan flops, found
+each chain inverting as recorded, and after 559 shifts read 256 bits at every
 `scan_out` with no wrong bit.
 
 
@@ -388,40 +404,46 @@ must hold, or the target fails:
   except the ports of section 2 that carry no timing.
 * The fast model's clock to output is under 80% of the slow one's.
 
-Checked against the views of run `signoff_sixth`, every item passes. The
+Checked against the views of run `signoff_seventh`, every item passes. The
 netlist, the abstract and both models carry 1,636 signal pins, every pin
 shape lies on its edge and layers, and `VDD` has 18 straps and `VSS` 19 on
-M9. The fast model's largest clock to output is 420.3 ps against 660.7 ps in
-the slow one, and its late insertion delay 222.9 ps against 319.6 ps.
+M9. The fast model's largest clock to output is 317.8 ps against 530.0 ps in
+the slow one, and its late insertion delay 183.0 ps against 258.5 ps.
 
 
 10. Status of the views
 =======================
 
-The block is signed off on run `signoff_sixth`. The sign-off command gave
-SIGNOFF PASS on its final database, with 29 checks passed and 5 that had
-nothing to judge in this block (frozen, antenna, rebuilt, levels and
-faults), and the project's pending list is empty. The floorplan and scan
-check, the four-state reset simulation and the scan shift simulation, which
+The block is signed off on run `signoff_seventh`. The sign-off command gave
+SIGNOFF PASS on its final database, with 28 checks passed and 6 that had
+nothing to judge (lock, frozen, antenna, rebuilt, levels and faults), and the
+project's pending list is empty. The lock check had no locked copy of the
+limits to compare against in the clean clone. The floorplan and scan check,
+the four-state reset simulation and the scan shift simulation, which
 `make signoff` runs after it, passed as well. The items that missed in
 earlier runs are listed below with their results in this run.
 
 ======================================  ===================  ==========================
-Item                                    Target               Run `signoff_sixth`
+Item                                    Target               Run `signoff_seventh`
 ======================================  ===================  ==========================
-Setup at SS, `func` and `bist`          met                  +13.0 ps, +13.0 ps
-Hold, every mode, SS to FF              met                  +3.7 ps at FF
-Clock slew at TT                        under 60 ps          32.5 ps, no pin over
-Electrical slew at SS                   320 ps               297.5 ps, no pin over
-Port registers from the mean clock      45 ps                20.7 ps at FF
-Static drop per rail                    3%                   2.68% on `VSS`
+Setup at SS, `func` and `bist`          met                  +16.9 ps, +16.9 ps
+Hold, every mode, SS to FF              met                  +14.4 ps at FF
+Clock slew at TT                        under 60 ps          53.3 ps, no pin over
+Electrical slew at SS                   320 ps               317.6 ps, no pin over
+Port registers from the mean clock      45 ps                35.3 ps at SS
+Static drop per rail                    3%                   1.93% on `VDD`
 Detailed route                          no violation         0 violations, 0 opens
 DRC and LVS                             pass                 pass
 ======================================  ===================  ==========================
 
+The hold margin is +14.4 ps at FF in every mode (+3.7 ps in release 1.0),
+against the 8 ps that a chip-level flat timing of the eight instances needs.
+Hold inside a block commonly reads a few ps worse when it is timed at the
+top.
+
 The timing and drop results are estimates, because every path through a
 macro and the macros' power rest on typical-only views. The sign-off's DRC
-deck ran on 48 of the die's 238 windows and does not judge the 17 rules that
+deck ran on 48 of the die's 238 windows and does not judge the 16 rules that
 stock blocks of the kit also break. Its LVS traces the metal and vias of the
 GDS to the cells' pins without device extraction, since the kit has no LVS
 deck, and takes the macros as their LEF pins.

@@ -219,3 +219,190 @@ registers are, whose nearest tree nets are leaves that arrive a gate's
 delay late. That spread costs setup and hold margin on paths between those
 registers and the rest, and its cure (a branch buffer of their own for such
 crowds of gates) was not tried.
+
+4. Release 1.1
+--------------
+
+Run ``signoff_seventh`` (``make signoff`` on a clean clone of commit
+986c698, run record ``signoff_seventh``) built the tree of attempt B and
+ended SIGNOFF PASS. ``make clock-report`` read its final database with the
+sign-off's extracted parasitics and workload activity. Its figures agree
+with the sign-off's (247.1 ps of mean latency at SS, 76.5 ps of skew,
+35.3 ps at the port registers, 53.3 ps of clock slew at TT, 7.303 mW). The
+figures by group are listed below, each group's mean against the mean of
+all registers, with release 1.0 beside them.
+
+.. list-table:: Latency by group at SS, release 1.0 against 1.1 (ps)
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - 1.0 mean
+     - 1.0 from the mean
+     - 1.1 gates
+     - 1.1 mean
+     - 1.1 from the mean
+   * - All registers
+     - 8,944
+     - 385.4
+     - -26.1 to +24.6
+     - 243
+     - 247.1
+     - -36.5 to +40.1
+   * - Free registers
+     - 3,744
+     - 389.5
+     - -6.1 to +18.9
+     - none
+     - 225.1
+     - -36.5 to +22.8
+   * - Port registers
+     - 1,570
+     - 390.2
+     - -6.0 to +18.9
+     - mixed
+     - 226.8
+     - -35.3 to +22.2
+   * - Macros (``rclk``)
+     - 22
+     - 361.8
+     - -53.7 to +32.5
+     - none
+     - 220.4
+     - -44.5 to +14.5
+   * - Write stage 1
+     - 512
+     - 372.7
+     - -24.2 to +5.8
+     - 27
+     - 259.0
+     - -6.4 to +34.3
+   * - Write stage 2
+     - 512
+     - 375.0
+     - -26.1 to +17.4
+     - 30
+     - 259.7
+     - -5.5 to +29.9
+   * - Write stage 3
+     - 512
+     - 380.8
+     - -24.2 to +7.7
+     - 31
+     - 261.5
+     - -4.7 to +33.4
+   * - Write stage 4
+     - 909
+     - 382.7
+     - -22.3 to +11.3
+     - 37
+     - 262.2
+     - -10.9 to +35.3
+   * - Parser
+     - 143
+     - 391.5
+     - +2.5 to +13.2
+     - 11
+     - 257.7
+     - -5.7 to +28.3
+   * - CRC terms
+     - 128
+     - 396.4
+     - +9.4 to +12.3
+     - 4
+     - 259.3
+     - +0.8 to +20.1
+   * - Completion entries (32 gates)
+     - 47 each
+     - 368.1 to 385.7
+     - group means -17.3 to +0.3
+     - 64
+     - 253.0 to 278.1
+     - group means +5.9 to +31.0
+
+Over all 69 gate groups the means lie -4.3 to +31.0 ps from the register
+mean at SS (-21.9 to +23.6 ps in release 1.0), and -3.1 to +27.8 ps at FF.
+The gated registers arrive about 38 ps after the free ones on average,
+because a gate's tap is chosen among discrete tree levels and, round the
+completion entries, among leaves only. The derivation of the specification
+(section 11.1) expected 240 to 270 ps for the free registers and a mean
+near 250 ps. The run gave 225.1 ps for the free registers, at placement
+parasitics 229.5 ps before the gates were hung, and a mean of 247.1 ps.
+
+The tree is built from fewer cells, and none of them is a delay buffer.
+Registers sit six or seven cells below the clock pin (4,032 and 4,912 of
+them), against 9 to 12 in release 1.0.
+
+.. list-table:: Clock cells, release 1.0 against 1.1
+   :header-rows: 1
+
+   * - Kind
+     - 1.0
+     - 1.1
+   * - Tree buffers (`BUFx12`, `BUFx16f`, `BUFx24`, SLVT)
+     - 756 (403, 348, 5)
+     - 227 (203, 21, 3), the root buffer among them
+   * - Clock gates
+     - 69 (`ICGx1`)
+     - 243 (70 `ICGx3`, 34 `ICGx4`, 71 `ICGx5`, 68 `ICGx8DC`, SLVT)
+   * - Delay buffers
+     - 52
+     - 0
+   * - Macro clock buffers
+     - 22
+     - 22
+   * - Dummy loads
+     - 263
+     - 16
+   * - Clock nets, routed clock wire
+     - 900, 26,556 um
+     - 493, 22,330 um
+
+The clock power at TT with the workload activity splits as listed below.
+The gates now drive the registers directly, so their own power rose from
+0.05 to 1.96 mW, while the tree buffers' fell from 8.80 to 4.54 mW.
+
+.. list-table:: Clock power at TT, release 1.0 against 1.1 (mW)
+   :header-rows: 1
+
+   * - Part
+     - 1.0
+     - 1.1
+   * - Tree buffers
+     - 8.795
+     - 4.539
+   * - Clock gates
+     - 0.051
+     - 1.957
+   * - Delay buffers
+     - 0.426
+     - 0.000
+   * - Macro clock buffers
+     - 0.767
+     - 0.768
+   * - Dummy loads
+     - 0.182
+     - 0.039
+   * - Clock cells (``clock_power_mw``)
+     - 10.221
+     - 7.303
+   * - of which switching into the clock wire
+     - 1.610
+     - 1.438
+   * - Register clock pins, internal (sequential power in the sign-off)
+     - 11.078
+     - 11.162
+
+The enables of the cloned gates are timed as the gates' clock-gating
+setup checks at SS. The worst is +28.8 ps at
+``u_write.g_stage[1].u_gate.u_cell_clone_24/ENA``, whose enable reaches 27
+gates through 9 buffers. The other write stages' enables keep +163.5 to
++240.6 ps. No ENA pin is untimed.
+
+5. Not checked
+--------------
+
+A branch buffer of their own for the completion entries' gates, which would
+close most of the gated registers' lateness, was not tried. The chip-level
+flat timing of eight instances, for which the 8 ps hold target stands, was
+not run.

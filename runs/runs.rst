@@ -401,3 +401,39 @@ so all of them are estimates until sign-off extraction.
      - not routed
      - not routed
      - not measured
+   * - signoff_seventh
+     - 986c698
+     - global route, resistance-aware, with repair (tree of attempt B)
+     - +10.3
+     - 0.0
+     - +22.0 at FF
+     - 0
+     - not routed
+     - not measured
+   * - signoff_seventh
+     - 986c698
+     - detailed route to convergence (12 iterations), extracted
+     - -89.0
+     - -2,967.7
+     - +9.7 at FF
+     - 0
+     - 0 router violations
+     - 12,920.1 by the stage's own count
+   * - signoff_seventh
+     - 986c698
+     - post-route stage: 2 leaves split, hold to 10 ps (11 cells), threshold-voltage swap (669 cells), extracted
+     - +16.9
+     - 0.0
+     - +14.4 at FF
+     - 0
+     - 0 router violations
+     - 12,921.9 by the stage's own count
+   * - signoff_seventh
+     - 986c698
+     - ``make signoff`` from a clean clone: SIGNOFF PASS in func, bist and shift at SS, TT and FF, own scripts pass
+     - +16.9
+     - 0.0
+     - +14.4 at FF
+     - 0
+     - 0 (DRC clean, LVS clean)
+     - 8,061.5 (placement check)
