@@ -740,6 +740,15 @@ the right arrival within reach comes late. The gated registers are therefore
 expected within about 50 ps of the mean, and the registers at the ports,
 most of them free, within the 45 ps limit.
 
+Run `signoff_seventh` gave 225.1 ps for the free registers, 262.9 ps for
+the gated ones on average and a mean of 247.1 ps at SS, with the port
+registers within 35.3 ps of the mean and 53.3 ps of clock slew at TT
+(clock-tree record of release 1.1). The free registers came about 15 ps
+earlier than derived. The gated ones came about 38 ps after them, because
+the second pass hangs the gates against the mean of all registers, which
+the first pass had already moved late, and a gate's tap is chosen among
+discrete tree levels.
+
 A gate's enable now drives every clone of the gate, across the array for
 the write stage. The enable nets are buffered after the tree is built and
 are timed as the clones' clock-gating setup checks, whose clock arrives one
