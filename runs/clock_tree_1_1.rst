@@ -323,8 +323,10 @@ all registers, with release 1.0 beside them.
 Over all 69 gate groups the means lie -4.3 to +31.0 ps from the register
 mean at SS (-21.9 to +23.6 ps in release 1.0), and -3.1 to +27.8 ps at FF.
 The gated registers arrive about 38 ps after the free ones on average,
-because a gate's tap is chosen among discrete tree levels and, round the
-completion entries, among leaves only. The derivation of the specification
+because the second pass hangs the gates against the mean of all registers,
+which the first pass had already moved late, and a gate's tap is chosen
+among discrete tree levels and, round the completion entries, among leaves
+only. The derivation of the specification
 (section 11.1) expected 240 to 270 ps for the free registers and a mean
 near 250 ps. The run gave 225.1 ps for the free registers, at placement
 parasitics 229.5 ps before the gates were hung, and a mean of 247.1 ps.
@@ -402,7 +404,9 @@ gates through 9 buffers. The other write stages' enables keep +163.5 to
 5. Not checked
 --------------
 
-A branch buffer of their own for the completion entries' gates, which would
-close most of the gated registers' lateness, was not tried. The chip-level
+A branch buffer of their own for the completion entries' gates was not
+tried. The free registers' mean as the second pass's target was tried only
+together with the second far-sink split of attempt C, whose macro lateness
+decided that attempt, so its own effect is not known. The chip-level
 flat timing of eight instances, for which the 8 ps hold target stands, was
 not run.
