@@ -437,3 +437,12 @@ so all of them are estimates until sign-off extraction.
      - 0
      - 0 (DRC clean, LVS clean)
      - 8,061.5 (placement check)
+   * - release (1.1)
+     - 5a19bba
+     - ``make signoff`` from a fresh clone, then ``signoff run --release``: SIGNOFF PASS in both, every stage identical to signoff_seventh
+     - +16.9
+     - 0.0
+     - +14.4 at FF
+     - 0
+     - 0 (DRC clean, LVS clean)
+     - 8,061.5 (placement check)
