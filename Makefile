@@ -9,7 +9,9 @@ CONFIG  := signoff/vienne_ere.toml
 include flow/flow.mk
 include flow/route.mk
 include flow/handoff.mk
+include flow/spare_eco.mk
 include scripts/checks.mk
+include scripts/spares.mk
 include scripts/docs.mk
 include scripts/netlist_sim.mk
 
@@ -42,6 +44,8 @@ early: flow-place
 
 checks: flow-place
 	$(MAKE) flow-check-bad
+	$(MAKE) spare-check
+	$(MAKE) spare-check-bad
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -52,7 +56,8 @@ ci: mutants flow-place early checks reset-sim reset-sim-bad
 # Whole sign-off
 # -----------------------------------------------------------------------------
 # The command's verdict is kept while the own scripts run after it, and each
-# own script runs whatever the others gave. SIGNOFF OPEN (exit 0, every miss
+# own script runs whatever the others gave. The spare-cell ECO trial and its
+# own sign-off come last, on a copy of the final database. SIGNOFF OPEN (exit 0, every miss
 # on the pending list) counts as a finished run here; the README says what is
 # signed off.
 signoff: flow-final
@@ -62,4 +67,6 @@ signoff: flow-final
 	$(MAKE) flow-check FLOW_CHECK_DB=$(ROUTE_RESULTS)/6_final.odb FLOW_CHECK_STEM=6_check_floorplan || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(ROUTE_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) spare-check SPARE_DB=$(ROUTE_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) spare-eco-signoff || status=1; \
 	exit $$status

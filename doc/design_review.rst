@@ -428,3 +428,130 @@ named.
        over the bank on M5, where the macros leave the layer free. The port
        driver's delay to it was 29 ps at SS on the trial placement.
      - Tree hook, clock path of attempt A
+
+6. Review of the spare-cell plan of release 1.2
+===============================================
+
+The spare-cell plan of release 1.2 (Vienne-ERE specification, section 14)
+was reviewed twice. The first review was held on the work order, before
+any design work, and its findings S1 to S5 were fixed in the plan. The
+second was held on the written plan and its script, with cases worked on
+the first placed database that carried the islands, before the first full
+run. Both sets are listed below with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A spare clock gate with its output unconnected stops the tree stage,
+       whose gate-clone and tree steps take every `ICG` cell, and would
+       otherwise be cloned, moved and hung on the live tree.
+     - serious
+     - No spare clock gate. The clock-gate steps skip `spare` cells.
+     - Tree stage lines (69 gates of the RTL cloned, no spare among them)
+   * - S2
+     - Spare flops behind a gate held off by a tied enable see no rising
+       edge in `func` and `bist`, so their SI pins and the next flops' SI
+       pins are unconstrained.
+     - serious
+     - Spare flops are clocked from the free register tree as free
+       registers, with D tied, and stitched into the chains.
+     - CI mode check and `signoff run --early` on the placed database,
+       sign-off constrained
+   * - S3
+     - The ECO trial's configuration can include the limits but not the
+       base configuration with its files, so the release goals would not
+       bind the ECO, and it had no targets of its own.
+     - serious
+     - The five goals moved to one goals file that both configurations
+       include. The trial adds its own goals (no cell added, removed,
+       moved or resized) and its own slew targets, and has rows in the
+       recorded figures.
+     - Trial sign-off with frozen judged and the goals listed
+   * - S4
+     - A spare check that demands every input tied and every output
+       unloaded fails every stitched scan flop, and a `MUX2` per island
+       does not exist in the library.
+     - serious
+     - Flop rule: D tied, SI, SE and CLK on chain, `scan_en` and clock,
+       QN only on its scan link. `ao22` with an `inv` serves as a
+       multiplexer.
+     - Own spare check, seen failing on an island removed and an input
+       left floating
+   * - S5
+     - A trial of only a buffer and a gate pair leaves the riskiest steps
+       of a functional ECO untried, and the islands held no delay cell.
+     - serious
+     - Trial step (c): a spare flop's D on a live net with its QN on its
+       scan link only, and any hold miss repaired with a spare `HB1xp67`,
+       which every island holds.
+     - Trial sign-off with the spare flop's paths in its record
+   * - R1
+     - The metal-only steps of section 14.4 stop at their first command:
+       disconnecting `spare_0_nand2_0/A` gives ODB-0370 (dont_touch
+       instance), and moving the spare flop's D off its tie gives ODB-0372
+       (dont_touch net `spare_0_lo`).
+     - serious
+     - The ECO releases exactly the spare that it uses and the tie nets
+       it touches, rewires them, and holds them dont_touch again before
+       routing (section 14.4).
+     - ECO trial stage
+   * - R2
+     - Section 14.4 had a spare register take D from the live net and
+       drive its loads from QN. For an RTL register with a synchronous
+       reset that gives the inverted value and no reset, which
+       equivalence and the reset simulation would reject.
+     - minor
+     - Section 14.4 builds such a register as a `nand2` of the inverted
+       next state and the active-low reset into D, or an `inv` into D
+       where there is no reset.
+     - The first functional change on this base
+   * - R3
+     - The plan claimed twice the island density in the four named units,
+       but with clusters of 1,000 and 2,000 cells and an 80 um span, they
+       got one island per 919 cells against one per 618 elsewhere.
+     - minor
+     - Clusters of at most 500 cells in the four units and 4,000
+       elsewhere, within 120 um: one island per 488 cells against one
+       per 1,236 at cluster centres, plus the islands for reach.
+     - `Spare clusters` lines of the placement log
+   * - R4
+     - Delay and slew figures of section 14.1 were short of the library's:
+       117 ps of slew at 9 fF for `NAND2x1` and `AOI22x1`, 74 ps for
+       `AO22x1`, RVT 23 to 31% slower, and the delay cell's figure was
+       given only at SS, where hold is not judged.
+     - minor
+     - Figures corrected, and the delay cell's 40 to 55 ps at FF added.
+     - Specification, section 14.1
+   * - R5
+     - The tie-off text claimed that one new input leaves every output
+       still, which is false for `xor2` and the one-input kinds, and the
+       table gave OR as a `nand2` with an inverter, which needs two.
+     - minor
+     - The claim is limited to `nand2`, `nor2`, `aoi22` and `ao22`, and
+       OR is given as `nor2` with an inverter.
+     - Specification, sections 14.1 and 14.3
+   * - R6
+     - No island holds a clock gate, so the three `spare` guards in the
+       clock-gate steps never match.
+     - minor
+     - Kept: the work order has the clock-gate steps skip `spare` cells,
+       so that a gate added to the islands later is never cloned or hung
+       on the tree.
+     - None needed
+   * - R7
+     - The 5 um between the planned 25 um and the 30 um reach was said to
+       cover the cells' later moves, but the islands are fixed and the
+       rows are covered. The row sampling and the island's half length
+       take about 5.2 um of it instead.
+     - minor
+     - Section 14.2 says so. The reach is measured on every placed cell
+       by the own spare check, which read 23.1 um at worst on the first
+       placed database.
+     - Own spare check on the placed and final databases

@@ -642,8 +642,10 @@ run is done, because `bist_select` covers the run and the sweep clears
 ========
 
 All flops are in 16 chains, balanced so that the longest chain is at most 5%
-longer than the shortest. The 8,944 flops of the frozen netlist give 16
-chains of 559 flops, which shift in 5.6 us at 100 MHz.
+longer than the shortest. The 8,944 flops of the frozen netlist gave 16
+chains of 559 flops up to release 1.1. From release 1.2 the spare flops of
+section 14 join them, and the chains hold 564 or 565 flops, which shift in
+5.7 us at 100 MHz.
 `scan_in` and `scan_out` are on the south edge.
 
 Flops are mapped to `DFFHQN` cells at synthesis and replaced by `SDFH` scan
@@ -1028,3 +1030,144 @@ Die                                         134.568 x 168.210 um (1.25:1)
 
 The core is the smallest placement grid multiple that holds that area at the
 1.25 aspect ratio, with the 1.08 um margin on every side (section 12.1).
+
+
+14. Spare cells
+===============
+
+From release 1.2 the base layers carry islands of spare cells, so that a
+later logic change, a buffer on a slow net or a hold repair can be made in
+metal alone. The spares are added after synthesis, as scan is, and the RTL
+has no spare module. Nothing in the islands serves the function of the base.
+
+14.1 Island contents
+--------------------
+
+The island contents follow the cells that release 1.1 needed. Its final
+netlist (run `signoff_seventh`) holds 57,059 standard cells, counted by
+function below.
+
+==========================================  ========  =======
+Function                                    Cells     Share
+==========================================  ========  =======
+Scan flops (`SDFHx1`)                       8,944     15.7%
+AND-OR and OR-AND gates (`AO`, `OA`, `MAJ`) 8,655     15.2%
+Hold delay cells (`HB4xp67`)                8,147     14.3%
+Inverters                                   6,357     11.1%
+Buffers                                     5,735     10.0%
+XOR and XNOR                                5,187     9.1%
+AND                                         3,915     6.9%
+OR                                          2,866     5.0%
+NAND                                        2,438     4.3%
+AOI and OAI                                 1,985     3.5%
+Tie cells                                   1,387     2.4%
+NOR                                         1,200     2.1%
+Clock gates                                 243       0.4%
+==========================================  ========  =======
+
+An ECO net in this block runs 20 to 40 um, about 0.18 fF per um on M2 and M3
+plus two loads, so a spare drives 5 to 9 fF. At SS and a 50 ps input slew,
+the LVT x1 gates take 40 to 75 ps into that load with output slews up to
+117 ps, and the RVT ones are 23 to 31% slower. The gates are therefore LVT,
+like the flops and most buffers of the block. `INVx2` and `BUFx4f` drive
+40 um with 62 ps and 32 ps of slew. `HB1xp67` in RVT adds 83 to 121 ps at
+SS and 40 to 55 ps at FF, where hold is judged, so the two delay cells of an
+island cover 80 to 110 ps of hold. Every island holds the 16 cells listed
+below.
+
+=========  ========================  =====  =====  ===================================
+Kind       Cell                      Count  Tie    Serves
+=========  ========================  =====  =====  ===================================
+`nand2`    `NAND2x1_ASAP7_75t_L`     2      low    NAND, AND with an inverter     
+`nor2`     `NOR2x1_ASAP7_75t_L`      1      high   NOR, OR with an inverter   
+`aoi22`    `AOI22x1_ASAP7_75t_L`     1      low    inverted AND-OR
+`ao22`     `AO22x1_ASAP7_75t_L`      2      low    AND-OR, a multiplexer with `inv`
+`xor2`     `XOR2x2_ASAP7_75t_L`      1      low    XOR, XNOR with an inverter
+`inv`      `INVx2_ASAP7_75t_L`       2      low    inversion, select of a multiplexer
+`buf2`     `BUFx2_ASAP7_75t_L`       1      low    a short repeater
+`buf4`     `BUFx4f_ASAP7_75t_L`      1      low    a slow or long net
+`delay`    `HB1xp67_ASAP7_75t_R`     2      low    hold delay
+`flop`     `SDFHx1_ASAP7_75t_L`      1      low    a register, in a scan chain
+`tiehi`    `TIEHIx1_ASAP7_75t_L`     1      -      the island's high tie
+`tielo`    `TIELOx1_ASAP7_75t_L`     1      -      the island's low tie
+=========  ========================  =====  =====  ===================================
+
+The library has no `MUX2`, so `ao22` with an `inv` on the select serves as
+one. AND, OR and XNOR, which the netlist holds in numbers, are made of a gate
+and an inverter. An island is one row of 6.318 um (1.706 um2).
+
+14.2 Island placement
+---------------------
+
+The islands are placed by the project's own script after the first global
+placement, before the chains are stitched. The cells of the write stage,
+the context unit, the completion queue and the register block are split
+into clusters of at most 500 cells, the other cells into clusters of at
+most 4,000, each within a half perimeter of 120 um, and each cluster gets
+an island at its centre. Because cells still move in the later placement
+steps, reach is then planned over the rows rather than over the cells:
+every sample point of the rows (every 3 um of every fourth row) must lie
+within 25 um of an island centre, and uncovered points get further islands
+until none is left. The islands are fixed, so a cell anywhere in a row is
+covered. The sampling steps and the island's half length (3.2 um) take up
+most of the 5 um left of the 30 um reach.
+
+An island lies in one row segment, one site clear of every tap, end cap,
+other island, macro halo (1.08 um) and the keep-out. Run on the first
+global placement of release 1.1, the script placed 88 islands with 1,408
+cells and 150.1 um2, which is 1.9% of the 8,061.5 um2 of standard cells of
+release 1.1. The four units got 64 islands, one for every 488 of their
+31,259 cells, and the other 13,597 cells got 11 at cluster centres, one
+for every 1,236 cells, and 13 more for reach, mostly at the edges and in
+the channels. The islands raise the placed utilization by 0.7 points of
+the core (21,986 um2). The islands'
+places and contents of each release are listed in the integration notes.
+
+14.3 Tie-off
+------------
+
+Every spare is fixed and named `spare_<island>_<kind>` with a number where
+the island holds more than one. Gate inputs are tied to the island's own
+tie cells, low for every kind but `nor2`. For `nand2`, `nor2`, `aoi22` and
+`ao22` that is the controlling level, so the output stays constant when one
+input is connected to a live net (a `nand2` with one input tied low stays
+high). The one-input kinds and `xor2` pass a live input on, and are wired
+at both ends in one change. Gate outputs are left unconnected.
+Gates and tie cells are dont_touch, so that no repair step sizes, buffers or
+removes them.
+
+The spare flop must be in a chain, since every flop is in the 16 balanced
+chains. It is clocked from the free register tree as a free register, with
+D on the low tie and SE on `scan_en`, and it is stitched by location like
+every other flop. Its QN drives only its scan link. It is not dont_touch,
+because the tree builder stops at a dont_touch register. The islands hold no
+clock gate: a gate whose enable is tied off passes no rising edge in `func`
+and `bist`, so the flops behind it would be untimed. The clock-gate steps of
+the flow, which take every `ICG` cell, skip `spare` cells, and the spare
+flops join the free tree as sinks. With 88 islands the chains hold 9,032
+flops, 564 or 565 a chain.
+
+14.4 Metal-only change
+----------------------
+
+A spare is taken out of its tie-off by wiring alone. The spare and its
+tie net are dont_touch, which the database enforces on every connection, so
+both are released for the change and held again before any later step. The
+input pin is disconnected from the island's tie net and connected to the
+live net, and the output pin is connected to the net of the loads that it
+is to drive, which are moved off their old driver. A `nand2` input that the
+new logic needs at 1 moves to the island's high tie. A spare register gets
+its D from the live net and drives its loads from QN, which keeps its scan
+link. QN is inverted and the scan flop has no reset, so a register of the
+RTL with its synchronous reset is built as a `nand2` of the inverted next
+state and the active-low reset into D, and a register without reset as an
+`inv` into D. The
+wires of every touched net are removed, and the incremental global route
+and the detailed router then route those nets. No cell is added, removed,
+moved or resized, so every base layer, fill included, is unchanged. A hold
+miss on a new path is repaired with a `delay` cell of the same island,
+in series with the live net.
+
+The procedure is tried on a copy of each base release by the flow's own ECO
+stage, which has its own sign-off configuration with a frozen-base table
+and the release goals.

@@ -8,38 +8,15 @@
 # to 168 ps of clock slew at the slow corner (run record eco). Each driver
 # with a register sink over the limit has its register sinks grouped into
 # clusters of at most CLUSTER sinks and DIAMETER um, by halving the sinks'
-# box along its longer side, and every cluster that holds a sink over the
+# box along its longer side (flow/clusters.tcl), and every cluster that holds a sink over the
 # limit gets a buffer of its own at its centre, inserted by the resizer
 # (insert_buffer) so that the parasitics stay consistent. Its sinks' latency
 # grows by the new stage less what the slow edge cost; the repair that
 # follows sees it. Legalization and routing of the new buffers are left to
-# the caller. flow/clock_gates.tcl must be sourced first. The tree stage
+# the caller. flow/clock_gates.tcl and flow/clusters.tcl must be sourced
+# first. The tree stage
 # (flow/post_cts.tcl) runs it with placement parasitics, and the post-route
 # stage (flow/eco.tcl) again with extracted ones.
-
-proc ::clock_split_clusters {iterms cluster diameter} {
-    set points {}
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} {
-            lassign [[$iterm getInst] getLocation] x y
-        }
-        lappend points [list $x $y $iterm]
-    }
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    if {[llength $iterms] == 1 || ([llength $iterms] <= $cluster && $width + $height <= $diameter * $dbu)} {
-        return [list $iterms]
-    }
-    set axis [expr {$width >= $height ? 0 : 1}]
-    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [clock_split_clusters [lrange $sorted 0 [expr {$half - 1}]] $cluster $diameter] \
-                   [clock_split_clusters [lrange $sorted $half end] $cluster $diameter]]
-}
 
 proc ::clock_split_buffers {limit cluster diameter cell} {
     set block [ord::get_db_block]
@@ -75,18 +52,12 @@ proc ::clock_split_buffers {limit cluster diameter cell} {
             dict set slew_of [lindex $entry 1] [lindex $entry 2]
         }
         set index 0
-        foreach group [clock_split_clusters $iterms $cluster $diameter] {
+        foreach group [cluster_split [cluster_pin_points $iterms] $cluster $diameter] {
             if {[tcl::mathfunc::max {*}[lmap iterm $group {dict get $slew_of $iterm}]] <= $limit} {
                 continue
             }
-            set sum_x 0.0
-            set sum_y 0.0
-            foreach iterm $group {
-                lassign [[$iterm getInst] getLocation] x y
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-            }
-            set location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]]
+            lassign [cluster_centre [lmap iterm $group {$iterm getInst}]] x y
+            set location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
             set buffer_name ${name}_split_$index
             set result [insert_buffer -buffer_cell $cell -net $net \
                 -load_pins [lmap iterm $group {dict get $pin_of $iterm}] \

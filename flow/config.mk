@@ -92,6 +92,16 @@ export POST_DETAIL_PLACE_TCL         = $(HOOKS_DIR)/place_check.tcl
 export SCAN_CHAINS                   = 16
 export SCAN_BALANCE_PCT              = 5
 
+# Spare islands (flow/spares.tcl): one for each cluster of at most 500
+# cells of the write stage, context unit, completion queue and register
+# block, one for each cluster of at most 4,000 cells elsewhere, and more
+# until every row lies within 25 um of one. The 5 um left of the 30 um
+# reach covers the sampling of the rows and the island's own length.
+export SPARE_DENSE_CELLS             = 500
+export SPARE_CELLS                   = 4000
+export SPARE_SPAN                    = 120
+export SPARE_PLAN_REACH              = 25
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------

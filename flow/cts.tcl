@@ -30,6 +30,7 @@ set_cts_config \
 # cluster (GATE_CLUSTER_SINKS within a half perimeter of GATE_CLUSTER_SPAN
 # um, flow/backend.mk), at ICGx3 SLVT, which the tree stage steps up where
 # the sink slew needs it.
+source $::env(HOOKS_DIR)/clusters.tcl
 source $::env(HOOKS_DIR)/clock_split.tcl
 source $::env(HOOKS_DIR)/gate_clones.tcl
 gate_clones_build $::env(GATE_CLUSTER_SINKS) $::env(GATE_CLUSTER_SPAN) ICGx3_ASAP7_75t_SL
@@ -49,7 +50,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         set pin_names {rclk wclk}
-    } elseif {[string match ICG* [$master getName]]} {
+    } elseif {[string match ICG* [$master getName]] && ![string match spare* [$inst getName]]} {
         set pin_names {CLK}
     } else {
         continue

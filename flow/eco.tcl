@@ -41,6 +41,8 @@ load_design $::env(ECO_DB) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 source $::env(HOOKS_DIR)/regions.tcl
 source $::env(HOOKS_DIR)/clock_gates.tcl
+source $::env(HOOKS_DIR)/clusters.tcl
+source $::env(HOOKS_DIR)/route_args.tcl
 source $::env(HOOKS_DIR)/clock_split.tcl
 
 set block [ord::get_db_block]
@@ -238,7 +240,7 @@ proc eco_legalize {placed_before} {
 # repair at the global route's estimates had not seen it. Each signal net of
 # at least MIN_LOADS loads whose extracted slew at a load is over the limit
 # has its loads grouped into clusters of at most CLUSTER loads and DIAMETER um
-# (clock_split_clusters), and every cluster that holds a load over the limit
+# (cluster_split), and every cluster that holds a load over the limit
 # gets a buffer of its own at its centre. Returns the number of buffers.
 proc eco_fanout_split {limit min_loads cluster diameter cell} {
     set block [ord::get_db_block]
@@ -281,18 +283,12 @@ proc eco_fanout_split {limit min_loads cluster diameter cell} {
             dict set slew_of [lindex $load 0] [lindex $load 2]
         }
         set index 0
-        foreach group [clock_split_clusters [lmap load $loads {lindex $load 0}] $cluster $diameter] {
+        foreach group [cluster_split [cluster_pin_points [lmap load $loads {lindex $load 0}]] $cluster $diameter] {
             if {[tcl::mathfunc::max {*}[lmap iterm $group {dict get $slew_of $iterm}]] <= $limit} {
                 continue
             }
-            set sum_x 0.0
-            set sum_y 0.0
-            foreach iterm $group {
-                lassign [[$iterm getInst] getLocation] x y
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-            }
-            set location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]]
+            lassign [cluster_centre [lmap iterm $group {$iterm getInst}]] x y
+            set location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
             set buffer_name eco_split_${added}
             insert_buffer -buffer_cell $cell -net $net \
                 -load_pins [lmap iterm $group {dict get $pin_of $iterm}] \
@@ -330,9 +326,10 @@ proc eco_vt_counts {} {
 # under the setup target (ps) goes one threshold voltage faster, unless its
 # output's hold slack would fall under the floor (ps) where it was not
 # already lower; such a cell is swapped back and left alone after. Clock
-# network cells are left out, so that the tree keeps its latencies. Stops
-# when no endpoint is under the target, no cell is left to swap, after the
-# last round, or before SLVT passes the share (percent of cells) allowed.
+# network cells and spares are left out, so that the tree keeps its
+# latencies and the islands their masters. Stops when no endpoint is under
+# the target, no cell is left to swap, after the last round, or before SLVT
+# passes the share (percent of cells) allowed.
 proc eco_vt_swap {target floor rounds slvt_share} {
     set barred {}
     set swapped 0
@@ -350,7 +347,7 @@ proc eco_vt_swap {target floor rounds slvt_share} {
                     continue
                 }
                 set inst [sta::sta_to_db_inst [$pin instance]]
-                if {$inst eq "NULL" || $inst eq "" || [dict exists $barred [$inst getName]]} {
+                if {$inst eq "NULL" || $inst eq "" || [dict exists $barred [$inst getName]] || [string match spare* [$inst getName]]} {
                     continue
                 }
                 if {[eco_vt_faster [[$inst getMaster] getName]] ne "NULL"} {
@@ -392,19 +389,6 @@ proc eco_vt_swap {target floor rounds slvt_share} {
     set ends [sta::find_timing_paths -path_delay max -group_path_count 1]
     puts [format "ECO vt: %d cells swapped, worst setup endpoint %.1f ps, threshold voltages %s" \
         $swapped [get_property [lindex $ends 0] slack] [eco_vt_counts]]
-}
-
-# The detailed router's arguments, as the route stage gives them.
-proc eco_route_args {} {
-    set route_args {}
-    append_env_var route_args dbProcessNode -db_process_node 1
-    append_env_var route_args OR_SEED -or_seed 1
-    append_env_var route_args OR_K -or_k 1
-    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-    append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-    append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-    return $route_args
 }
 
 # -----------------------------------------------------------------------------

@@ -34,7 +34,7 @@ SYNTH_INPUTS     := $(RTL_FILES) $(FLOW_CONFIG) $(FLOW_PROJECT)/flow/lane_names.
                     $(addprefix $(FLOW_PROJECT)/constraints/,flow.sdc common.tcl interfaces.tcl)
 FLOORPLAN_INPUTS := $(addprefix $(FLOW_PROJECT)/flow/,outline.tcl floorplan.tcl scan_replace.tcl regions.tcl \
                       macro_place.tcl tapcell.tcl pdn.tcl supply_check.tcl)
-PLACE_INPUTS     := $(addprefix $(FLOW_PROJECT)/flow/,pins.tcl scan_stitch.tcl place_check.tcl post_resize.tcl)
+PLACE_INPUTS     := $(addprefix $(FLOW_PROJECT)/flow/,pins.tcl scan_stitch.tcl spares.tcl clusters.tcl place_check.tcl post_resize.tcl)
 MODES_INPUTS     := $(FLOW_PROJECT)/flow/mode_check.tcl $(wildcard $(FLOW_PROJECT)/constraints/*)
 
 SYNTH_HASH     := $(shell echo '$(FLOW_DONT_USE)' $(call flow_hash,$(SYNTH_INPUTS)) | sha256sum | cut -c1-16)

@@ -12,7 +12,7 @@
 #
 # The sinks of each gate are split by halving their box along its longer
 # side until a cluster holds at most CLUSTER sinks within a half perimeter
-# of DIAMETER um (::clock_split_clusters). The original gate keeps the
+# of DIAMETER um (::cluster_split). The original gate keeps the
 # first cluster, and each further cluster gets a clone of the given master
 # with the same enable, test enable and clock, named after the gate with
 # _clone_N. Every gate, clone or not, is moved to the centre of its
@@ -26,7 +26,7 @@ proc ::gate_clones_build {cluster diameter master_name} {
     }
     set gates {}
     foreach inst [$block getInsts] {
-        if {[string match ICG* [[$inst getMaster] getName]]} {
+        if {[string match ICG* [[$inst getMaster] getName]] && ![string match spare* [$inst getName]]} {
             lappend gates [$inst getName]
         }
     }
@@ -47,7 +47,7 @@ proc ::gate_clones_build {cluster diameter master_name} {
                 lappend sinks $iterm
             }
         }
-        set groups [clock_split_clusters $sinks $cluster $diameter]
+        set groups [cluster_split [cluster_pin_points $sinks] $cluster $diameter]
 
         set index 0
         foreach group $groups {
@@ -67,14 +67,8 @@ proc ::gate_clones_build {cluster diameter master_name} {
                     $iterm connect $net
                 }
             }
-            set sum_x 0.0
-            set sum_y 0.0
-            foreach iterm $group {
-                lassign [[$iterm getInst] getLocation] x y
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-            }
-            $inst setLocation [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]
+            lassign [cluster_centre [lmap iterm $group {$iterm getInst}]] x y
+            $inst setLocation [expr {int($x)}] [expr {int($y)}]
             $inst setPlacementStatus PLACED
             set largest [expr {max($largest, [llength $group])}]
             incr index

@@ -8,6 +8,25 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 set_wire_rc -clock -layer M5
 
 # -----------------------------------------------------------------------------
+# Layer capacitance
+# -----------------------------------------------------------------------------
+# The platform's layer capacitance is 5 to 27% under what the extraction
+# gives per um of routed wire, most of it coupling in the context array's
+# channels, and the detailed router moves wire from M6 and M7 down to M3 to
+# M5. Release 1.1 read +10.3 ps of setup at SS at this stage and -89.0 ps
+# once routed and extracted. The capacitance per um below is the extraction's
+# fit over 58,626 signal nets, scaled by each layer's routed length over its
+# guide length, and read -59.5 ps on the same database (run record
+# correlation). Resistance stays at the platform's figures, which are at or
+# above the extraction's.
+set_layer_rc -layer M2 -resistance 4.62311E-02 -capacitance 1.934E-01
+set_layer_rc -layer M3 -resistance 3.63251E-02 -capacitance 1.727E-01
+set_layer_rc -layer M4 -resistance 2.03083E-02 -capacitance 2.447E-01
+set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 1.915E-01
+set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 2.113E-01
+set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 2.005E-01
+
+# -----------------------------------------------------------------------------
 # M6 reserve
 # -----------------------------------------------------------------------------
 # Macros block M1 to M4, so M6 is the only horizontal layer across the

@@ -117,7 +117,8 @@ while {[llength $queue]} {
 # nets up to 90 um away, and the global router's parasitics then put 140 ps
 # on those stubs (run record route_second).
 proc hung_on_tree {inst} {
-    return [expr {[string match ICG* [[$inst getMaster] getName]] || [string match macro_clock_buffer_* [$inst getName]]}]
+    set gate [expr {[string match ICG* [[$inst getMaster] getName]] && ![string match spare* [$inst getName]]}]
+    return [expr {$gate || [string match macro_clock_buffer_* [$inst getName]]}]
 }
 
 proc tree_taps {drivers corner} {

@@ -29,9 +29,9 @@ ROUTE_PLACE_STAMP ?= $(FLOW_STAMPS)/place-$(PLACE_HASH)
 # -----------------------------------------------------------------------------
 # Content hashes of each stage's inputs
 # -----------------------------------------------------------------------------
-CTS_INPUTS   := $(addprefix $(FLOW_PROJECT)/flow/,backend.mk cts.tcl post_cts.tcl clock_gates.tcl clock_split.tcl gate_clones.tcl)
+CTS_INPUTS   := $(addprefix $(FLOW_PROJECT)/flow/,backend.mk cts.tcl post_cts.tcl clock_gates.tcl clock_split.tcl gate_clones.tcl clusters.tcl)
 GRT_INPUTS   := $(addprefix $(FLOW_PROJECT)/flow/,grt.tcl post_grt.tcl)
-ECO_INPUTS   := $(addprefix $(FLOW_PROJECT)/flow/,eco.tcl clock_split.tcl)
+ECO_INPUTS   := $(addprefix $(FLOW_PROJECT)/flow/,eco.tcl clock_split.tcl clusters.tcl route_args.tcl)
 FINAL_INPUTS := $(FLOW_PROJECT)/flow/final_report.tcl
 
 CTS_HASH   := $(shell echo $(PLACE_HASH) $(call flow_hash,$(CTS_INPUTS)) | sha256sum | cut -c1-16)

@@ -2,6 +2,9 @@
 # scan_stitch.tcl: scan chains stitched by location
 # =============================================================================
 
+# Spare islands first, so that their flops join the chains.
+source $::env(HOOKS_DIR)/spares.tcl
+
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 

@@ -36,7 +36,9 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   set unit top
-  if {[regexp {^(u_context\.lane\d)\.} $name -> prefix]} {
+  if {[string match spare_* $name]} {
+    set kind spare
+  } elseif {[regexp {^(u_context\.lane\d)\.} $name -> prefix]} {
     set unit $prefix
   } elseif {[regexp {^(u_[a-z_]+)[./]} $name -> prefix]} {
     set unit $prefix

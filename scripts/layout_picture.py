@@ -16,7 +16,7 @@ colours = {
     "u_registers": 0xbcbd22, "u_bist_context": 0x7f7f7f, "u_bist_freeline": 0x7f7f7f,
     "u_bist_completion": 0x7f7f7f, "top": 0xd8d8d8,
     "u_context.lane0": 0xd62728, "u_context.lane1": 0xe7969c, "u_context.lane2": 0x393b79,
-    "u_context.lane3": 0x9c9ede, "legend": 0x000000,
+    "u_context.lane3": 0x9c9ede, "spare": 0x00c000, "legend": 0x000000,
 }
 
 layout = db.Layout()
@@ -32,6 +32,7 @@ def layer_of(name):
 
 
 layer_of("top")
+spares = []
 
 with open(globals()["boxes"]) as handle:
     for line in handle:
@@ -45,8 +46,15 @@ with open(globals()["boxes"]) as handle:
                                                         db.DPoint(box.left, box.bottom)], 0.3))
         elif kind in ("keepout", "macro", "tap"):
             top.shapes(layer_of(kind)).insert(box)
+        elif kind == "spare":
+            # A spare island is one row tall: drawn 1 um larger so that it shows
+            spares.append(box.enlarged(1.0, 1.0))
         else:
             top.shapes(layer_of(unit if unit in colours else "top")).insert(box)
+
+# Spare islands last, over the cells
+for box in spares:
+    top.shapes(layer_of("spare")).insert(box)
 
 # Overflowing gcells, drawn 2 um larger than they are so that they show
 if "congestion" in globals():
@@ -63,7 +71,7 @@ entries = [("u_parser", "parser"), ("u_crc", "CRC"), ("u_context", "context")]
 entries += [(f"u_context.lane{lane}", f"  lane {lane}") for lane in range(4)]
 entries += [("u_freeline", "free-line"), ("u_write", "write"), ("u_completion", "completion"),
             ("u_credit", "credit"), ("u_registers", "registers"), ("u_bist_context", "BIST"),
-            ("top", "other"), ("macro", "macro"), ("keepout", "keep-out"), ("tap", "tap"),
+            ("top", "other"), ("macro", "macro"), ("keepout", "keep-out"), ("tap", "tap"), ("spare", "spare"),
             ("congestion", "overflow")]
 bist = {"u_bist_context", "u_bist_freeline", "u_bist_completion"}
 entries = [(name, label) for name, label in entries

@@ -1,0 +1,454 @@
+# =============================================================================
+# spare_eco.tcl: metal-only change through the spare islands
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(HOOKS_DIR)/clusters.tcl
+source $::env(HOOKS_DIR)/route_args.tcl
+
+set step $::env(ECO_STEP)
+if {$step eq "edit"} {
+    load_design 5_eco_base.odb 5_eco_base.sdc
+    set spef $::env(RESULTS_DIR)/5_eco_base.spef
+} elseif {$step eq "report"} {
+    load_design 6_final.odb 6_final.sdc
+    set spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+    error "ECO_STEP is $step, not edit or report"
+}
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set edits_file $::env(RESULTS_DIR)/spare_eco_edits.txt
+
+# -----------------------------------------------------------------------------
+# Figures
+# -----------------------------------------------------------------------------
+proc spare_pin {iterm} {
+    set pin [sta::find_pin [$iterm getName]]
+    if {$pin eq "" || $pin eq "NULL"} {
+        error "no timing pin for [$iterm getName]"
+    }
+    return $pin
+}
+
+proc spare_ps {value} {
+    return [format %.1f [sta::time_sta_ui $value]]
+}
+
+# Worst slew at a load of a net, in ps, and the pin that sees it.
+proc spare_net_slew {net} {
+    set worst 0.0
+    set where ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set slew [get_property [spare_pin $iterm] slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+                set where [$iterm getName]
+            }
+        }
+    }
+    return [list [sta::time_sta_ui $worst] $where]
+}
+
+# Worst slew over every signal net, excluding the clock network, whose
+# buffers the frozen clock tree keeps.
+proc spare_worst_slew {} {
+    set worst {0.0 "" ""}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        lassign [spare_net_slew $net] slew where
+        if {$slew > [lindex $worst 0]} {
+            set worst [list $slew $where [$net getName]]
+        }
+    }
+    return $worst
+}
+
+proc spare_slack {pin_name kind} {
+    return [spare_ps [get_property [get_pins $pin_name] $kind]]
+}
+
+proc spare_figures {tag} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        puts [format "SPARE ECO %-6s %-4s setup WNS %8.1f ps  hold WNS %8.1f ps" $tag $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+    }
+    lassign [spare_worst_slew] slew where net
+    puts [format "SPARE ECO %-6s worst signal slew %.1f ps at %s (net %s)" $tag $slew $where $net]
+    return $slew
+}
+
+# -----------------------------------------------------------------------------
+# Report on the routed and extracted result
+# -----------------------------------------------------------------------------
+# The edit step lists each change with its figures before the change. The
+# report reads them back and gives the same figures on the final database.
+# The repaired net's slew and the worst signal slew must both fall below
+# the base's.
+if {$step eq "report"} {
+    set file [open $edits_file]
+    set edits [split [string trim [read $file]] "\n"]
+    close $file
+    set worst_after [spare_figures after]
+    set failed 0
+    foreach edit $edits {
+        set fields [lassign $edit kind]
+        switch $kind {
+            slew {
+                lassign $fields net_name before worst_before buffer_net
+                lassign [spare_net_slew [$block findNet $net_name]] after where
+                lassign [spare_net_slew [$block findNet $buffer_net]] buffered buffered_where
+                puts [format "SPARE ECO slew: net %s %.1f ps before, %.1f ps after at %s; buffered loads %.1f ps at %s" \
+                    $net_name $before $after $where $buffered $buffered_where]
+                set repaired [expr {max($after, $buffered)}]
+                if {$repaired >= $before} {
+                    puts "SPARE ECO FAIL the repaired net's slew is not below the base's"
+                    incr failed
+                }
+                if {$worst_after >= $worst_before} {
+                    puts [format "SPARE ECO FAIL worst signal slew %.1f ps is not below the base's %.1f ps" \
+                        $worst_after $worst_before]
+                    incr failed
+                }
+            }
+            pin {
+                lassign $fields pin_name setup_before hold_before
+                puts [format "SPARE ECO timing: %s setup %s ps (before %s), hold %s ps (before %s)" $pin_name \
+                    [spare_slack $pin_name slack_max] $setup_before [spare_slack $pin_name slack_min] $hold_before]
+            }
+            flop {
+                lassign $fields flop_name
+                foreach pin_name [list $flop_name/D $flop_name/SI] {
+                    puts [format "SPARE ECO flop: %s setup %s ps, hold %s ps" $pin_name \
+                        [spare_slack $pin_name slack_max] [spare_slack $pin_name slack_min]]
+                }
+                report_checks -path_delay max -to [get_pins $flop_name/D] -format full_clock_expanded
+                report_checks -path_delay min -to [get_pins $flop_name/D] -format full_clock_expanded
+                report_checks -path_delay min -from [get_pins $flop_name/CLK] -format full_clock_expanded
+            }
+        }
+    }
+    if {$failed} {
+        error "the spare ECO missed $failed of its targets"
+    }
+    puts "SPARE ECO report done"
+    exit
+}
+
+# -----------------------------------------------------------------------------
+# Spares
+# -----------------------------------------------------------------------------
+# A spare is free while every input is on its island's tie nets and its
+# output drives nothing. A taken spare leaves its tie net, which is routed
+# again with the nets it joins.
+set touched {}
+
+proc spare_tied {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc spare_free {inst} {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        return [spare_tied [[$inst findITerm D] getNet]]
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && ![spare_tied $net]} {
+            return 0
+        }
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The nearest free spare of a kind to a point in database units.
+set spares {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_[0-9]+_([a-z0-9]+)_[0-9]+$} [$inst getName] -> kind]} {
+        dict lappend spares $kind $inst
+    }
+}
+
+proc spare_nearest {kind x y} {
+    set best ""
+    set best_distance inf
+    foreach inst [dict get $::spares $kind] {
+        lassign [$inst getLocation] ix iy
+        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$distance < $best_distance && [spare_free $inst]} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no free spare $kind"
+    }
+    return $best
+}
+
+proc spare_touch {net} {
+    if {$net ne "NULL"} {
+        dict set ::touched [$net getName] 1
+    }
+}
+
+# Moves a pin onto a net, marking both nets for routing. The spares and
+# their tie nets are dont_touch, which the database enforces on every
+# connection, so the cell and both nets are released for the move and held
+# again once the edits are done (spare_hold).
+set released {}
+proc spare_release {object} {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+        $object setDoNotTouch 0
+        lappend ::released $object
+    }
+}
+
+proc spare_connect {inst pin_name net} {
+    set iterm [$inst findITerm $pin_name]
+    spare_release $inst
+    spare_release [$iterm getNet]
+    spare_release $net
+    spare_touch [$iterm getNet]
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+    spare_touch $net
+}
+
+proc spare_hold {} {
+    foreach object $::released {
+        $object setDoNotTouch 1
+    }
+    puts "SPARE ECO: [llength $::released] spares and tie nets held dont_touch again"
+}
+
+proc spare_island_net {inst level} {
+    regexp {^(spare_[0-9]+)_} [$inst getName] -> island
+    set net [[ord::get_db_block] findNet ${island}_$level]
+    if {$net eq "NULL"} {
+        error "no tie net ${island}_$level"
+    }
+    return $net
+}
+
+proc spare_new_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    if {$net eq "NULL"} {
+        error "net $name exists"
+    }
+    spare_touch $net
+    return $net
+}
+
+proc spare_distance_um {inst x y} {
+    lassign [$inst getLocation] ix iy
+    return [format %.1f [expr {(abs($ix - $x) + abs($iy - $y)) / double($::dbu)}]]
+}
+
+set worst_before [spare_figures before]
+set edits [open $edits_file w]
+global_route -start_incremental
+
+# -----------------------------------------------------------------------------
+# (a) The worst slew net through a spare buffer
+# -----------------------------------------------------------------------------
+# Its loads are clustered by place (at most half of them within 20 um), and
+# the cluster that holds the worst load moves onto a spare BUFx4f at its
+# centre. With a single load, the buffer takes that load.
+lassign [spare_worst_slew] slew_before worst_pin slew_net_name
+set slew_net [$block findNet $slew_net_name]
+set loads [lmap iterm [$slew_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set groups [cluster_split [cluster_pin_points $loads] [expr {max(1, [llength $loads] / 2)}] 20.0]
+foreach group $groups {
+    if {[lsearch -exact [lmap iterm $group {$iterm getName}] $worst_pin] >= 0} {
+        set moved $group
+    }
+}
+lassign [cluster_centre [lmap iterm $moved {$iterm getInst}]] centre_x centre_y
+set buffer [spare_nearest buf4 $centre_x $centre_y]
+set buffer_net [spare_new_net spare_eco_slew]
+set pins_before {}
+foreach iterm $moved {
+    lappend pins_before [list [$iterm getName] [spare_slack [$iterm getName] slack_max] [spare_slack [$iterm getName] slack_min]]
+}
+spare_connect $buffer A $slew_net
+foreach iterm $moved {
+    set inst [$iterm getInst]
+    spare_connect $inst [[$iterm getMTerm] getName] $buffer_net
+}
+spare_connect $buffer Y $buffer_net
+puts [format "SPARE ECO (a): net %s, %.1f ps at %s, %d of %d loads onto %s at %s um from their centre" \
+    $slew_net_name $slew_before $worst_pin [llength $moved] [llength $loads] [$buffer getName] \
+    [spare_distance_um $buffer $centre_x $centre_y]]
+puts $edits [list slew $slew_net_name $slew_before $worst_before spare_eco_slew]
+foreach item $pins_before {
+    puts $edits [list pin {*}$item]
+}
+
+# -----------------------------------------------------------------------------
+# (b) A net driven again through a spare NAND2 and inverter
+# -----------------------------------------------------------------------------
+# A net of one load, with setup slack of at least 150 ps at SS, whose load
+# lies within 10 um of a free NAND2: the load then takes NAND2 (net, 1)
+# inverted, which is the net itself. The NAND2's second input moves from
+# the low to the high tie of its island.
+set chosen ""
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [string match spare* [$net getName]]
+            || [dict exists $touched [$net getName]] || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+        continue
+    }
+    set load ""
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set load $iterm
+        } elseif {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$load eq "" || $driver eq "" || [string match spare* [[$load getInst] getName]]
+            || [string match spare* [[$driver getInst] getName]] || [sta::is_clock [spare_pin $load]]} {
+        continue
+    }
+    set pin [spare_pin $load]
+    if {[sta::time_sta_ui [get_property $pin slack_max]] < 150 || [sta::time_sta_ui [get_property $pin slack_min]] < 20} {
+        continue
+    }
+    lassign [[$load getInst] getLocation] x y
+    set nand [spare_nearest nand2 $x $y]
+    if {[spare_distance_um $nand $x $y] <= 10.0} {
+        set chosen [list $net $load $nand $x $y]
+        break
+    }
+}
+if {$chosen eq ""} {
+    error "no net for the NAND2 and inverter change"
+}
+lassign $chosen net load nand x y
+set inverter [spare_nearest inv $x $y]
+set load_name [$load getName]
+puts $edits [list pin $load_name [spare_slack $load_name slack_max] [spare_slack $load_name slack_min]]
+set inner [spare_new_net spare_eco_nand]
+set outer [spare_new_net spare_eco_redrive]
+spare_connect $nand A $net
+spare_connect $nand B [spare_island_net $nand hi]
+spare_connect $nand Y $inner
+spare_connect $inverter A $inner
+spare_connect $inverter Y $outer
+spare_connect [$load getInst] [[$load getMTerm] getName] $outer
+puts [format "SPARE ECO (b): net %s to %s through %s and %s" [$net getName] $load_name \
+    [$nand getName] [$inverter getName]]
+
+# -----------------------------------------------------------------------------
+# (c) A spare register on a live net
+# -----------------------------------------------------------------------------
+# The spare flop nearest the die's centre takes, as D, the QN net of the
+# nearest functional flop, so that it captures on the running clock; its QN
+# keeps only its scan link. A flop-to-flop path is the hold case: where the
+# hold slack at FF before routing, without the new wire, is under
+# ECO_SPARE_HOLD ps (25), D takes the net through a spare HB1xp67 instead.
+set die [$block getDieArea]
+set spare_flop [spare_nearest flop [expr {[$die xMax] / 2}] [expr {[$die yMax] / 2}]]
+lassign [$spare_flop getLocation] x y
+set source ""
+set source_distance inf
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL" || [dict exists $touched [$net getName]] || [llength [$net getBTerms]]} {
+        continue
+    }
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$distance < $source_distance} {
+        set source $inst
+        set source_distance $distance
+    }
+}
+set live [[$source findITerm QN] getNet]
+spare_connect $spare_flop D $live
+set hold_margin [expr {[info exists ::env(ECO_SPARE_HOLD)] ? $::env(ECO_SPARE_HOLD) : 25.0}]
+set hold [sta::time_sta_ui [get_property [get_pins [$spare_flop getName]/D] slack_min]]
+puts [format "SPARE ECO (c): %s/D on %s (QN of %s, %.1f um away), hold %.1f ps at FF before routing" \
+    [$spare_flop getName] [$live getName] [$source getName] [expr {$source_distance / double($dbu)}] $hold]
+if {$hold < $hold_margin} {
+    set delay [spare_nearest delay $x $y]
+    set delayed [spare_new_net spare_eco_hold]
+    spare_connect $delay A $live
+    spare_connect $delay Y $delayed
+    spare_connect $spare_flop D $delayed
+    puts [format "SPARE ECO (c): hold under %.1f ps, D through %s, hold %.1f ps before routing" $hold_margin \
+        [$delay getName] [sta::time_sta_ui [get_property [get_pins [$spare_flop getName]/D] slack_min]]]
+}
+puts $edits [list flop [$spare_flop getName]]
+close $edits
+spare_hold
+
+# -----------------------------------------------------------------------------
+# Route of the touched nets
+# -----------------------------------------------------------------------------
+# Every touched net loses its wire, and the incremental global route and the
+# detailed router route them with the route stage's settings. The make rule
+# runs this again after a stop with DRT-1231, with the pin listed in
+# ECO_REROUTE: every net of that pin's cell loses its wire too.
+source $::env(HOOKS_DIR)/grt.tcl
+dict for {name -} $touched {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+if {[info exists ::env(ECO_REROUTE)] && [file exists $::env(ECO_REROUTE)]} {
+    set file [open $::env(ECO_REROUTE)]
+    foreach pin_name [split [string trim [read $file]] "\n"] {
+        regexp {^(.*)/[^/]+$} $pin_name -> inst_name
+        foreach iterm [[$block findInst $inst_name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+    close $file
+}
+puts "SPARE ECO route: [dict size $touched] nets to route"
+global_route -end_incremental -resistance_aware \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_spare_eco.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/spare_eco_maze.log -droute_end_iter 64 -verbose 1 \
+    -drc_report_iter_step 5 {*}[eco_route_args]
+puts "SPARE ECO route: [drt::detailed_route_num_drvs] router violations left"
+if {[drt::detailed_route_num_drvs] > 0} {
+    error "the spare ECO's route left router violations"
+}
+if {![design_is_routed]} {
+    error "the spare ECO left unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+puts "SPARE ECO written"
