@@ -1113,15 +1113,15 @@ covered. The sampling steps and the island's half length (3.2 um) take up
 most of the 5 um left of the 30 um reach.
 
 An island lies in one row segment, one site clear of every tap, end cap,
-other island, macro halo (1.08 um) and the keep-out. Run on the first
-global placement of release 1.1, the script placed 88 islands with 1,408
-cells and 150.1 um2, which is 1.9% of the 8,061.5 um2 of standard cells of
-release 1.1. The four units got 64 islands, one for every 488 of their
-31,259 cells, and the other 13,597 cells got 11 at cluster centres, one
-for every 1,236 cells, and 13 more for reach, mostly at the edges and in
-the channels. The islands raise the placed utilization by 0.7 points of
-the core (21,986 um2). The islands'
-places and contents of each release are listed in the integration notes.
+other island, macro halo (1.08 um) and the keep-out. On the first global
+placement of release 1.2 (run ``signoff_eighth``) the script placed 89
+islands with 1,424 cells and 151.8 um2, which is 1.9% of the 8,061.5 um2 of
+standard cells of release 1.1. The four units got 64 islands, one for every
+488 of their 31,259 cells, and the other 13,613 cells got 11 at cluster
+centres, one for every 1,238 cells, and 14 more for reach, mostly at the
+die's edges and in the channels. The islands raise the placed utilization
+by 0.7 points of the core (21,986 um2). The islands' places and contents
+of each release are listed in the integration notes.
 
 14.3 Tie-off
 ------------
@@ -1144,7 +1144,7 @@ because the tree builder stops at a dont_touch register. The islands hold no
 clock gate: a gate whose enable is tied off passes no rising edge in `func`
 and `bist`, so the flops behind it would be untimed. The clock-gate steps of
 the flow, which take every `ICG` cell, skip `spare` cells, and the spare
-flops join the free tree as sinks. With 88 islands the chains hold 9,032
+flops join the free tree as sinks. With 89 islands the chains hold 9,033
 flops, 564 or 565 a chain.
 
 14.4 Metal-only change

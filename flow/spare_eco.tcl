@@ -37,7 +37,7 @@ proc spare_pin {iterm} {
 }
 
 proc spare_ps {value} {
-    return [format %.1f [sta::time_sta_ui $value]]
+    return [format %.1f $value]
 }
 
 # Worst slew at a load of a net, in ps, and the pin that sees it.
@@ -53,7 +53,7 @@ proc spare_net_slew {net} {
             }
         }
     }
-    return [list [sta::time_sta_ui $worst] $where]
+    return [list $worst $where]
 }
 
 # Worst slew over every signal net, excluding the clock network, whose
@@ -181,7 +181,9 @@ proc spare_free {inst} {
     return 1
 }
 
-# The nearest free spare of a kind to a point in database units.
+# The nearest free spare of a kind to a point in database units. Given a
+# second point (a driver), the spare that lies on the way from it is taken,
+# weighing the distance to the first point twice.
 set spares {}
 foreach inst [$block getInsts] {
     if {[regexp {^spare_[0-9]+_([a-z0-9]+)_[0-9]+$} [$inst getName] -> kind]} {
@@ -189,12 +191,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-proc spare_nearest {kind x y} {
+proc spare_nearest {kind x y {from {}}} {
     set best ""
     set best_distance inf
     foreach inst [dict get $::spares $kind] {
         lassign [$inst getLocation] ix iy
         set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$from ne {}} {
+            lassign $from fx fy
+            set distance [expr {2 * $distance + abs($ix - $fx) + abs($iy - $fy)}]
+        }
         if {$distance < $best_distance && [spare_free $inst]} {
             set best $inst
             set best_distance $distance
@@ -275,8 +281,9 @@ global_route -start_incremental
 # (a) The worst slew net through a spare buffer
 # -----------------------------------------------------------------------------
 # Its loads are clustered by place (at most half of them within 20 um), and
-# the cluster that holds the worst load moves onto a spare BUFx4f at its
-# centre. With a single load, the buffer takes that load.
+# the cluster that holds the worst load moves onto the spare BUFx4f nearest
+# its centre on the way from the driver. With a single load, the buffer
+# takes that load.
 lassign [spare_worst_slew] slew_before worst_pin slew_net_name
 set slew_net [$block findNet $slew_net_name]
 set loads [lmap iterm [$slew_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
@@ -287,7 +294,13 @@ foreach group $groups {
     }
 }
 lassign [cluster_centre [lmap iterm $moved {$iterm getInst}]] centre_x centre_y
-set buffer [spare_nearest buf4 $centre_x $centre_y]
+set driver ""
+foreach iterm [$slew_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+    }
+}
+set buffer [spare_nearest buf4 $centre_x $centre_y [expr {$driver eq "" ? {} : [$driver getLocation]}]]
 set buffer_net [spare_new_net spare_eco_slew]
 set pins_before {}
 foreach iterm $moved {
@@ -334,7 +347,7 @@ foreach net [$block getNets] {
         continue
     }
     set pin [spare_pin $load]
-    if {[sta::time_sta_ui [get_property $pin slack_max]] < 150 || [sta::time_sta_ui [get_property $pin slack_min]] < 20} {
+    if {[get_property $pin slack_max] < 150 || [get_property $pin slack_min] < 20} {
         continue
     }
     lassign [[$load getInst] getLocation] x y
@@ -365,16 +378,17 @@ puts [format "SPARE ECO (b): net %s to %s through %s and %s" [$net getName] $loa
 # -----------------------------------------------------------------------------
 # (c) A spare register on a live net
 # -----------------------------------------------------------------------------
-# The spare flop nearest the die's centre takes, as D, the QN net of the
-# nearest functional flop, so that it captures on the running clock; its QN
-# keeps only its scan link. A flop-to-flop path is the hold case: where the
-# hold slack at FF before routing, without the new wire, is under
-# ECO_SPARE_HOLD ps (25), D takes the net through a spare HB1xp67 instead.
+# The spare flop nearest the die's centre takes, as D, the QN net of a
+# functional flop nearby, so that it captures on the running clock; its QN
+# keeps only its scan link. A flop-to-flop path is the hold case, and the
+# trial takes the hardest one: of the 20 nearest flops, the one whose QN
+# gives D the least hold slack at FF. Where that slack before routing is
+# under ECO_SPARE_HOLD ps (22, the flow's hold margin before routing), D
+# takes the net through a spare HB1xp67 instead.
 set die [$block getDieArea]
 set spare_flop [spare_nearest flop [expr {[$die xMax] / 2}] [expr {[$die yMax] / 2}]]
 lassign [$spare_flop getLocation] x y
-set source ""
-set source_distance inf
+set nearby {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare* [$inst getName]]} {
         continue
@@ -384,16 +398,32 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [$inst getLocation] ix iy
-    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-    if {$distance < $source_distance} {
+    lappend nearby [list $inst [expr {abs($ix - $x) + abs($iy - $y)}]]
+}
+set data_pin [$spare_flop findITerm D]
+set tie [$data_pin getNet]
+spare_release $spare_flop
+spare_release $tie
+set source ""
+set source_hold inf
+foreach candidate [lrange [lsort -real -index 1 $nearby] 0 19] {
+    lassign $candidate inst distance
+    $data_pin disconnect
+    $data_pin connect [[$inst findITerm QN] getNet]
+    set hold [get_property [get_pins [$spare_flop getName]/D] slack_min]
+    if {$hold < $source_hold} {
         set source $inst
+        set source_hold $hold
         set source_distance $distance
     }
 }
+$data_pin disconnect
+$data_pin connect $tie
+
 set live [[$source findITerm QN] getNet]
 spare_connect $spare_flop D $live
-set hold_margin [expr {[info exists ::env(ECO_SPARE_HOLD)] ? $::env(ECO_SPARE_HOLD) : 25.0}]
-set hold [sta::time_sta_ui [get_property [get_pins [$spare_flop getName]/D] slack_min]]
+set hold_margin [expr {[info exists ::env(ECO_SPARE_HOLD)] ? $::env(ECO_SPARE_HOLD) : 22.0}]
+set hold [get_property [get_pins [$spare_flop getName]/D] slack_min]
 puts [format "SPARE ECO (c): %s/D on %s (QN of %s, %.1f um away), hold %.1f ps at FF before routing" \
     [$spare_flop getName] [$live getName] [$source getName] [expr {$source_distance / double($dbu)}] $hold]
 if {$hold < $hold_margin} {
@@ -403,7 +433,7 @@ if {$hold < $hold_margin} {
     spare_connect $delay Y $delayed
     spare_connect $spare_flop D $delayed
     puts [format "SPARE ECO (c): hold under %.1f ps, D through %s, hold %.1f ps before routing" $hold_margin \
-        [$delay getName] [sta::time_sta_ui [get_property [get_pins [$spare_flop getName]/D] slack_min]]]
+        [$delay getName] [get_property [get_pins [$spare_flop getName]/D] slack_min]]
 }
 puts $edits [list flop [$spare_flop getName]]
 close $edits
