@@ -366,8 +366,23 @@ each chain inverting as recorded, and after 559 shifts read 256 bits at every
 `scan_out` with no wrong bit.
 
 
-9. Hand-off files
-=================
+9. Spare cells
+==============
+
+From release 1.2 the base layers carry islands of spare cells for
+metal-only changes (Vienne-ERE specification, section 14). Each island is
+one row of 16 fixed cells with its own tie cells: gates with their inputs
+tied and their outputs open, two buffers, two hold delay cells and one
+scan flop in a chain. A change takes a spare out of its tie-off in metal
+alone, and the flow's ECO trial stage (`make spare-eco`) shows the
+procedure on a copy of each base. The islands' places and contents follow,
+generated from the final database.
+
+.. include:: generated/spare_islands.rst
+
+
+10. Hand-off files
+==================
 
 `make handoff` writes the integration views into `build/handoff/` from the
 final database, which `make flow-final` builds. `make pin-table` writes the
@@ -388,6 +403,7 @@ File                                               Content                      
 `vienne_ere_shift.sdc`                             scan shift, 100 MHz                               `make handoff`
 `common.tcl`, `interfaces.tcl`, `bist_select.tcl`  files that the three SDC files source             `make handoff`
 `doc/generated/pins.rst`                           pins by edge and bus, supply straps               `make pin-table`
+`doc/generated/spare_islands.rst`                  spare islands, places and contents                `make spare-table`
 =================================================  ================================================  ================
 
 `make handoff` reads the views back and checks them. Each of the following
@@ -411,7 +427,7 @@ M9. The fast model's largest clock to output is 317.8 ps against 530.0 ps in
 the slow one, and its late insertion delay 183.0 ps against 258.5 ps.
 
 
-10. Status of the views
+11. Status of the views
 =======================
 
 The block is signed off on run `signoff_seventh`. The sign-off command gave

@@ -93,3 +93,26 @@ clock-report:
 	grep -q "^CLOCK_REPORT end" $(CLOCK_REPORT_OUT)/$(CLOCK_REPORT_NAME).log
 	grep "^CLOCK_REPORT" $(CLOCK_REPORT_OUT)/$(CLOCK_REPORT_NAME).log > $(CLOCK_REPORT_OUT)/$(CLOCK_REPORT_NAME).txt
 	@echo "clock report in $(CLOCK_REPORT_OUT)/$(CLOCK_REPORT_NAME).txt"
+
+# -----------------------------------------------------------------------------
+# Setup correlation of the global route and the extraction
+# -----------------------------------------------------------------------------
+# The routed session first (the router's database and its extraction from
+# the post-route stage), then the global-route database timed again on the
+# same paths with the flow's own estimate (run record correlation).
+CORR_WORK  := $(DOCS_PROJECT)/build/correlation
+CORR_PATHS ?= 20
+CORR_ORFS   = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(DOCS_PROJECT)/flow/config.mk \
+              WORK_HOME=$(DOCS_PROJECT)/build/route FLOW_VARIANT=base NUM_CORES=2 \
+              run RUN_SCRIPT=$(DOCS_PROJECT)/scripts/correlation.tcl CORR_OUT=$(CORR_WORK) CORR_PATHS=$(CORR_PATHS)
+
+.PHONY: correlation
+
+correlation:
+	mkdir -p $(CORR_WORK)
+	$(CORR_ORFS) RUN_LOG_NAME_STEM=correlation_routed CORR_PASS=routed CORR_ROUTED_DB=5_2_drt.odb \
+	  CORR_SPEF=5_2_eco_before.spef > $(CORR_WORK)/routed.log 2>&1 && \
+	$(CORR_ORFS) RUN_LOG_NAME_STEM=correlation_estimate CORR_PASS=estimate CORR_GRT_DB=5_1_grt.odb \
+	  > $(CORR_WORK)/estimate.log 2>&1 || { tail -5 $(CORR_WORK)/*.log; exit 1; }
+	grep -q "^CORR routed done" $(CORR_WORK)/routed.log && grep -q "^CORR estimate done" $(CORR_WORK)/estimate.log
+	grep -h "^CORR" $(CORR_WORK)/routed.log $(CORR_WORK)/estimate.log
