@@ -4,7 +4,7 @@
 #
 # Runs after detailed routing (flow/route.mk, stage eco), on the router's
 # database saved as 5_2_drt.odb, and writes 5_2_route.odb for fill and the
-# final stage. ECO_STEP selects one of five steps, each in a session of its
+# final stage. ECO_STEP selects one of six steps, each in a session of its
 # own, because OpenRCX rewrites the wires that it extracts and the detailed
 # router then left pins of untouched nets unconnected (DRT-0206 on a trial
 # block, where the same repair routed clean without the extraction):
@@ -20,6 +20,9 @@
 #            new and resized cells; writes 5_2_eco_placed.odb;
 #   reroute  global and detailed route of every signal net of ECO_DB from
 #            the start; writes 5_2_eco_routed.odb;
+#   gates    on the routed ECO_DB with the parasitics of ECO_SPEF: gates of
+#            late port registers one tree level up, their clock nets
+#            given new guides and no wire; writes 5_2_eco_gates.odb;
 #   split    the fix, on the routed ECO_DB with the parasitics of ECO_SPEF:
 #            a buffer for each cluster of far clock sinks, a buffer for each
 #            cluster of loads of a net whose extracted slew is over the
@@ -30,8 +33,8 @@
 #            the setup target swapped to the next faster threshold voltage,
 #            where hold stays over its floor; writes 5_2_route.odb.
 #
-# The stage (flow/route.mk) runs extract on the router's database, split,
-# extract, vt, and extract on the result; with ECO_FULL_ROUTE=1, repair,
+# The stage (flow/route.mk) runs extract on the router's database, gates,
+# extract, split, extract, vt, and extract on the result; with ECO_FULL_ROUTE=1, repair,
 # reroute and extract come before split. Every figure line starts with
 # "ECO " so that the stage's make rule and the run record can read them. A
 # step that fails stops the stage.
@@ -41,6 +44,7 @@ load_design $::env(ECO_DB) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 source $::env(HOOKS_DIR)/regions.tcl
 source $::env(HOOKS_DIR)/clock_gates.tcl
+source /opt/signoff/sdc.tcl
 source $::env(HOOKS_DIR)/clusters.tcl
 source $::env(HOOKS_DIR)/route_args.tcl
 source $::env(HOOKS_DIR)/clock_split.tcl
@@ -530,6 +534,191 @@ proc eco_restore_guides {net guides} {
 
 
 # -----------------------------------------------------------------------------
+# Late port registers
+# -----------------------------------------------------------------------------
+# The sign-off holds every port register within 45 ps of the mean register
+# clock arrival at SS. In run signoff_eighth one gate clone of the write
+# stage was hung on a leaf net, a level below the other gates, and its port
+# registers (u_write.data_out) arrived 48.8 ps after the mean. Each gate
+# that clocks a port register more than LATE ps after the mean at SS, and
+# whose input hangs on a clock buffer's output, moves to that buffer's input
+# net, one level up. Returns the number of gates moved.
+proc eco_port_gates {late} {
+    set block [ord::get_db_block]
+    sta::worst_slack_cmd max
+    set mean [mean_clock_arrival clk slow]
+    set registers [eco_port_registers]
+    set gates {}
+    set worst 0.0
+    dict for {name inst} $registers {
+        set pin [sta::find_pin [[$inst findITerm CLK] getName]]
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict exists $times clk slow]} {
+            continue
+        }
+        set offset [expr {[sta::time_sta_ui [dict get $times clk slow]] - $mean}]
+        set worst [expr {max($worst, $offset)}]
+        if {$offset <= $late} {
+            continue
+        }
+        set driver [eco_net_driver [[$inst findITerm CLK] getNet]]
+        if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+            set gate_name [$driver getName]
+            if {![dict exists $gates $gate_name] || [dict get $gates $gate_name] < $offset} {
+                dict set gates $gate_name $offset
+            }
+        }
+    }
+    set moved 0
+    dict for {gate_name offset} $gates {
+        set gate [$block findInst $gate_name]
+        set tap [[$gate findITerm CLK] getNet]
+        set buffer [eco_net_driver $tap]
+        if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+            puts [format "ECO port gates: %s (%.1f ps late) hangs on no buffer, left as it is" $gate_name $offset]
+            continue
+        }
+        set parent [[$buffer findITerm A] getNet]
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $parent
+        puts [format "ECO port gates: %s (port registers %.1f ps after the mean) from %s to %s" \
+            $gate_name $offset [$tap getName] [$parent getName]]
+        incr moved
+    }
+    puts [format "ECO port gates: %d port registers, latest %.1f ps after the mean of %.1f ps at SS, %d gates moved" \
+        [dict size $registers] $worst $mean $moved]
+    return $moved
+}
+
+# Registers that an input reaches, or that reach an output, through logic
+# alone: a walk over the database from the ports, which stops at registers
+# and macros. The clock, scan enable and test mode ports are left out, since
+# they reach every flop. The chains' end flops count, as in the sign-off,
+# because their scan links are timed from scan_in and to scan_out.
+proc eco_port_registers {} {
+    set block [ord::get_db_block]
+    set registers {}
+    set seen {}
+    set forward {}
+    set backward {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {$name in {clk scan_en test_mode} || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        if {[$bterm getIoType] eq "INPUT"} {
+            lappend forward [$bterm getNet]
+        } else {
+            lappend backward [$bterm getNet]
+        }
+    }
+    while {[llength $forward]} {
+        set net [lindex $forward end]
+        set forward [lrange $forward 0 end-1]
+        if {[dict exists $seen f[$net getId]]} {
+            continue
+        }
+        dict set seen f[$net getId] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[string match SDFH* [$master getName]]} {
+                if {[[$iterm getMTerm] getName] in {D SI}} {
+                    dict set registers [$inst getName] $inst
+                }
+            } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend forward [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    while {[llength $backward]} {
+        set net [lindex $backward end]
+        set backward [lrange $backward 0 end-1]
+        if {[dict exists $seen b[$net getId]]} {
+            continue
+        }
+        dict set seen b[$net getId] 1
+        set driver [eco_net_driver $net]
+        if {$driver eq ""} {
+            continue
+        }
+        set master [$driver getMaster]
+        if {[string match SDFH* [$master getName]]} {
+            dict set registers [$driver getName] $driver
+        } elseif {![$master isBlock]} {
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] ne "CLOCK"} {
+                    lappend backward [$input getNet]
+                }
+            }
+        }
+    }
+    return $registers
+}
+
+proc eco_net_driver {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# -----------------------------------------------------------------------------
+# Gates of late port registers
+# -----------------------------------------------------------------------------
+# ECO_STEP=gates, in a session of its own ahead of the split: a pin moved in
+# the database left the estimator with nets to update, and the split's next
+# repair stopped with EST-0104 (inconsistent parasitics state) whatever was
+# read again. The gates move (eco_port_gates, over ECO_PORT_LATE ps, 38)
+# within an incremental global route, which gives the changed clock nets
+# new guides, and those nets lose their wires. The extraction that follows
+# leaves them out, the split estimates them from their guides, and its
+# route takes them up with its own changes. Writes 5_2_eco_gates.odb.
+if {$::env(ECO_STEP) eq "gates"} {
+    source $::env(HOOKS_DIR)/grt.tcl
+    foreach corner $::eco_corners {
+        read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+    }
+    set port_late [expr {[info exists ::env(ECO_PORT_LATE)] ? $::env(ECO_PORT_LATE) : 38.0}]
+    set before {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            dict set before [$net getName] [eco_pins $net]
+        }
+    }
+    global_route -start_incremental
+    eco_port_gates $port_late
+    global_route -end_incremental -resistance_aware \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_gates.rpt
+    set cleared 0
+    dict for {net_name pins} $before {
+        set net [$block findNet $net_name]
+        if {[eco_pins $net] ne $pins} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr cleared
+        }
+    }
+    puts "ECO gates: $cleared nets lose their wires"
+    orfs_write_db $::env(RESULTS_DIR)/5_2_eco_gates.odb
+    puts "ECO gates written"
+    exit
+}
+
+# -----------------------------------------------------------------------------
 # Split
 # -----------------------------------------------------------------------------
 # ECO_STEP=split, the fix on the routed database at its extracted
@@ -564,6 +753,7 @@ if {$::env(ECO_STEP) eq "split"} {
     }
     eco_figures routed
     lassign [eco_snapshot] pins_before guides_before
+
     set placed_before [eco_placed]
     global_route -start_incremental
     detailed_placement
@@ -718,7 +908,7 @@ if {$::env(ECO_STEP) eq "extract"} {
     puts "ECO $::env(ECO_TAG) extracted"
     exit
 } elseif {$::env(ECO_STEP) ne "repair"} {
-    error "ECO_STEP is $::env(ECO_STEP), not extract, repair, reroute, split or vt"
+    error "ECO_STEP is $::env(ECO_STEP), not extract, repair, reroute, gates, split or vt"
 }
 
 # -----------------------------------------------------------------------------

@@ -83,7 +83,9 @@ $(ROUTE_STAMPS)/route-$(GRT_HASH): $(ROUTE_STAMPS)/grt-$(GRT_HASH)
 	touch $@
 
 # Repair on the routed database (flow/eco.tcl), each step in a session of its
-# own: extraction of the router's database, kept as 5_2_drt.odb; the fix
+# own: extraction of the router's database, kept as 5_2_drt.odb; the gates
+# of late port registers one tree level up, which writes 5_2_eco_gates.odb,
+# and its extraction; the fix
 # (far clock sinks and high-fanout loads split by cluster, electrical and
 # hold repair) with a route of the changed nets alone, which writes
 # 5_2_eco_split.odb (run again, at most twice, after a stop with DRT-1231,
@@ -108,9 +110,10 @@ ECO_FIX_DB   := 5_2_eco_routed.odb
 ECO_FIX_SPEF := 5_2_eco_routed.spef
 ECO_LOGS     := _before.log .log _reroute.log _routed.log _split.log _split_extract.log _vt.log _after.log
 else
-ECO_FIX_DB   := $(ECO_INPUT)
-ECO_FIX_SPEF := 5_2_eco_before.spef
-ECO_LOGS     := _before.log _split.log _split_extract.log _vt.log _after.log
+ECO_GATES_DB := $(ECO_INPUT)
+ECO_FIX_DB   := 5_2_eco_gates.odb
+ECO_FIX_SPEF := 5_2_eco_gates.spef
+ECO_LOGS     := _before.log _gates.log _gates_extract.log _split.log _split_extract.log _vt.log _after.log
 endif
 
 $(ECO_BEFORE): $(ROUTE_STAMPS)/route-$(GRT_HASH)
@@ -132,6 +135,13 @@ $(ROUTE_STAMPS)/eco-$(ECO_HASH): $(ROUTE_STAMPS)/route-$(GRT_HASH) $(ECO_BEFORE)
 	  $(ECO_RUN) ECO_STEP=extract ECO_DB=5_2_eco_routed.odb ECO_SPEF=5_2_eco_routed.spef ECO_TAG=routed \
 	    RUN_LOG_NAME_STEM=5_2_eco_routed > /dev/null && \
 	  grep -q "^ECO routed extracted" $(ROUTE_LOGS)/5_2_eco_routed.log || exit 1; \
+	else \
+	  $(ECO_RUN) ECO_STEP=gates ECO_DB=$(ECO_GATES_DB) ECO_SPEF=5_2_eco_before.spef \
+	    RUN_LOG_NAME_STEM=5_2_eco_gates > /dev/null && \
+	  grep -q "^ECO gates written" $(ROUTE_LOGS)/5_2_eco_gates.log && \
+	  $(ECO_RUN) ECO_STEP=extract ECO_DB=5_2_eco_gates.odb ECO_SPEF=5_2_eco_gates.spef ECO_TAG=gates \
+	    RUN_LOG_NAME_STEM=5_2_eco_gates_extract > /dev/null && \
+	  grep -q "^ECO gates extracted" $(ROUTE_LOGS)/5_2_eco_gates_extract.log || exit 1; \
 	fi; \
 	rm -f $(ROUTE_RESULTS)/eco_reroute.txt; \
 	for attempt in 1 2 3; do \

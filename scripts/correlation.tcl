@@ -165,13 +165,18 @@ proc corr_layer_rc {layers cuts} {
 }
 
 # The database net that a driver pin of a report (inst/pin or port) drives.
-# The database keeps brackets in names escaped, and the reports do not.
+# The database keeps brackets in cell names escaped, and the reports do
+# not; a macro's pin names keep their plain brackets.
 proc corr_net {pin} {
     set block [ord::get_db_block]
-    set escaped [string map {[ \\[ ] \\]} $pin]
-    set term [$block findITerm $escaped]
-    if {$term eq "NULL"} {
-        set term [$block findBTerm $escaped]
+    set term NULL
+    if {[regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$inst ne "NULL"} {
+            set term [$inst findITerm $pin_name]
+        }
+    } else {
+        set term [$block findBTerm $pin]
     }
     if {$term eq "NULL" || [$term getNet] eq "NULL"} {
         error "CORR no net on $pin"
