@@ -89,7 +89,10 @@ $(ROUTE_STAMPS)/route-$(GRT_HASH): $(ROUTE_STAMPS)/grt-$(GRT_HASH)
 # (far clock sinks and high-fanout loads split by cluster, electrical and
 # hold repair) with a route of the changed nets alone, which writes
 # 5_2_eco_split.odb (run again, at most twice, after a stop with DRT-1231,
-# with the failing pin's cell's nets unrouted as well); its extraction; the
+# with the failing pin's cell's nets unrouted as well); its extraction, and
+# a second round of the fix on its own result where the extracted hold at
+# FF is under the fix's 10 ps margin (nets that the fix routed anew, such as
+# the moved gates' clock nets, are repaired at their estimate); the
 # threshold-voltage swap for setup, which writes 5_2_route.odb and changes no
 # wire; and extraction of the result; then fill.
 # The extraction of the router's database is redone only with the route
@@ -156,7 +159,20 @@ $(ROUTE_STAMPS)/eco-$(ECO_HASH): $(ROUTE_STAMPS)/route-$(GRT_HASH) $(ECO_BEFORE)
 	done; \
 	$(ECO_RUN) ECO_STEP=extract ECO_DB=5_2_eco_split.odb ECO_SPEF=5_2_eco_split.spef ECO_TAG=split \
 	  RUN_LOG_NAME_STEM=5_2_eco_split_extract > /dev/null && \
-	grep -q "^ECO split extracted" $(ROUTE_LOGS)/5_2_eco_split_extract.log && \
+	grep -q "^ECO split extracted" $(ROUTE_LOGS)/5_2_eco_split_extract.log || exit 1; \
+	hold=$$(sed -n 's/^ECO split   fast .*hold WNS *\([-0-9.]*\) ps.*/\1/p' $(ROUTE_LOGS)/5_2_eco_split_extract.log); \
+	if [ -z "$$hold" ]; then echo "no hold figure in the split's extraction"; exit 1; fi; \
+	if awk "BEGIN {exit !($$hold < 10)}"; then \
+	  echo "ECO split: hold $$hold ps at FF once extracted, a second round"; \
+	  cp $(ROUTE_LOGS)/5_2_eco_split.log $(ROUTE_LOGS)/5_2_eco_split_first.log; \
+	  cp $(ROUTE_LOGS)/5_2_eco_split_extract.log $(ROUTE_LOGS)/5_2_eco_split_extract_first.log; \
+	  $(ECO_RUN) NUM_CORES=$(ROUTE_CORES) ECO_STEP=split ECO_DB=5_2_eco_split.odb ECO_SPEF=5_2_eco_split.spef \
+	    RUN_LOG_NAME_STEM=5_2_eco_split > /dev/null && \
+	  grep -q "^ECO split written" $(ROUTE_LOGS)/5_2_eco_split.log && \
+	  $(ECO_RUN) ECO_STEP=extract ECO_DB=5_2_eco_split.odb ECO_SPEF=5_2_eco_split.spef ECO_TAG=split \
+	    RUN_LOG_NAME_STEM=5_2_eco_split_extract > /dev/null && \
+	  grep -q "^ECO split extracted" $(ROUTE_LOGS)/5_2_eco_split_extract.log || exit 1; \
+	fi; \
 	$(ECO_RUN) ECO_STEP=vt ECO_DB=5_2_eco_split.odb ECO_SPEF=5_2_eco_split.spef \
 	  RUN_LOG_NAME_STEM=5_2_eco_vt > /dev/null && \
 	grep -q "^ECO vt written" $(ROUTE_LOGS)/5_2_eco_vt.log && \
