@@ -40,12 +40,13 @@ proc spare_ps {value} {
     return [format %.1f $value]
 }
 
-# Worst slew at a load of a net, in ps, and the pin that sees it.
+# Worst slew at a pin of a net, its driver's included (which sees the load
+# of an output port), in ps, and the pin.
 proc spare_net_slew {net} {
     set worst 0.0
     set where ""
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
             set slew [get_property [spare_pin $iterm] slew_max]
             if {$slew > $worst} {
                 set worst $slew
@@ -283,37 +284,56 @@ global_route -start_incremental
 # Its loads are clustered by place (at most half of them within 20 um), and
 # the cluster that holds the worst load moves onto the spare BUFx4f nearest
 # its centre on the way from the driver. With a single load, the buffer
-# takes that load.
+# takes that load, and where the worst pin drives an output port, the
+# buffer takes the port.
 lassign [spare_worst_slew] slew_before worst_pin slew_net_name
 set slew_net [$block findNet $slew_net_name]
-set loads [lmap iterm [$slew_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-set groups [cluster_split [cluster_pin_points $loads] [expr {max(1, [llength $loads] / 2)}] 20.0]
-foreach group $groups {
-    if {[lsearch -exact [lmap iterm $group {$iterm getName}] $worst_pin] >= 0} {
-        set moved $group
-    }
-}
-lassign [cluster_centre [lmap iterm $moved {$iterm getInst}]] centre_x centre_y
 set driver ""
 foreach iterm [$slew_net getITerms] {
     if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
     }
 }
-set buffer [spare_nearest buf4 $centre_x $centre_y [expr {$driver eq "" ? {} : [$driver getLocation]}]]
+set from [expr {$driver eq "" ? {} : [$driver getLocation]}]
 set buffer_net [spare_new_net spare_eco_slew]
 set pins_before {}
-foreach iterm $moved {
-    lappend pins_before [list [$iterm getName] [spare_slack [$iterm getName] slack_max] [spare_slack [$iterm getName] slack_min]]
-}
-spare_connect $buffer A $slew_net
-foreach iterm $moved {
-    set inst [$iterm getInst]
-    spare_connect $inst [[$iterm getMTerm] getName] $buffer_net
+set ports [$slew_net getBTerms]
+if {[llength $ports]} {
+    # An output port: the spare nearest its pin on the way from the driver
+    # takes the port.
+    set port [lindex $ports 0]
+    set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set buffer [spare_nearest buf4 $centre_x $centre_y $from]
+    spare_connect $buffer A $slew_net
+    $port disconnect
+    $port connect $buffer_net
+    spare_touch $slew_net
+    set moved_label "port [$port getName]"
+} else {
+    set loads [lmap iterm [$slew_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set groups [cluster_split [cluster_pin_points $loads] [expr {max(1, [llength $loads] / 2)}] 20.0]
+    set moved [lindex $groups 0]
+    foreach group $groups {
+        if {[lsearch -exact [lmap iterm $group {$iterm getName}] $worst_pin] >= 0} {
+            set moved $group
+        }
+    }
+    lassign [cluster_centre [lmap iterm $moved {$iterm getInst}]] centre_x centre_y
+    set buffer [spare_nearest buf4 $centre_x $centre_y $from]
+    foreach iterm $moved {
+        lappend pins_before [list [$iterm getName] [spare_slack [$iterm getName] slack_max] [spare_slack [$iterm getName] slack_min]]
+    }
+    spare_connect $buffer A $slew_net
+    foreach iterm $moved {
+        spare_connect [$iterm getInst] [[$iterm getMTerm] getName] $buffer_net
+    }
+    set moved_label "[llength $moved] of [llength $loads] loads"
 }
 spare_connect $buffer Y $buffer_net
-puts [format "SPARE ECO (a): net %s, %.1f ps at %s, %d of %d loads onto %s at %s um from their centre" \
-    $slew_net_name $slew_before $worst_pin [llength $moved] [llength $loads] [$buffer getName] \
+puts [format "SPARE ECO (a): net %s, %.1f ps at %s, %s onto %s at %s um from their centre" \
+    $slew_net_name $slew_before $worst_pin $moved_label [$buffer getName] \
     [spare_distance_um $buffer $centre_x $centre_y]]
 puts $edits [list slew $slew_net_name $slew_before $worst_before spare_eco_slew]
 foreach item $pins_before {

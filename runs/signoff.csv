@@ -2,15 +2,15 @@ name,figure,value
 vienne_ere,bench_beats_per_cycle,1
 vienne_ere,bench_bist_cycles,1286
 vienne_ere,bench_latency_cycles,5
-vienne_ere,cell_area_um2,8061.46
+vienne_ere,cell_area_um2,8266.32
 vienne_ere,core_area_um2,21986.3
 vienne_ere,die_area_um2,22635.7
 vienne_ere,excepted_endpoints,0
 vienne_ere,exceptions,8
-vienne_ere,hold_slack_ns,0.014448
+vienne_ere,hold_slack_ns,0.008877
 vienne_ere,period_ns,0.909
-vienne_ere,power_mw,202.103
-vienne_ere,setup_slack_ns,0.016892
+vienne_ere,power_mw,202.367
+vienne_ere,setup_slack_ns,0.016455
 vienne_ere,synth_cells,44874
-vienne_ere,timed_endpoints,61700
-vienne_ere,wire_length_um,562728
+vienne_ere,timed_endpoints,61922
+vienne_ere,wire_length_um,571050
