@@ -285,7 +285,7 @@ global_route -start_incremental
 # the cluster that holds the worst load moves onto the spare BUFx4f nearest
 # its centre on the way from the driver. With a single load, the buffer
 # takes that load, and where the worst pin drives an output port, the
-# buffer takes the port.
+# buffer drives the port.
 lassign [spare_worst_slew] slew_before worst_pin slew_net_name
 set slew_net [$block findNet $slew_net_name]
 set driver ""
@@ -300,16 +300,20 @@ set pins_before {}
 set ports [$slew_net getBTerms]
 if {[llength $ports]} {
     # An output port: the spare nearest its pin on the way from the driver
-    # takes the port.
+    # drives the port's net, and the old driver drives the spare. The port
+    # keeps its net, whose name the netlist gives the port.
     set port [lindex $ports 0]
     set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
     set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set buffer [spare_nearest buf4 $centre_x $centre_y $from]
-    spare_connect $buffer A $slew_net
-    $port disconnect
-    $port connect $buffer_net
-    spare_touch $slew_net
+    foreach iterm [$slew_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            spare_connect [$iterm getInst] [[$iterm getMTerm] getName] $buffer_net
+        }
+    }
+    spare_connect $buffer A $buffer_net
+    spare_connect $buffer Y $slew_net
     set moved_label "port [$port getName]"
 } else {
     set loads [lmap iterm [$slew_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
@@ -329,9 +333,9 @@ if {[llength $ports]} {
     foreach iterm $moved {
         spare_connect [$iterm getInst] [[$iterm getMTerm] getName] $buffer_net
     }
+    spare_connect $buffer Y $buffer_net
     set moved_label "[llength $moved] of [llength $loads] loads"
 }
-spare_connect $buffer Y $buffer_net
 puts [format "SPARE ECO (a): net %s, %.1f ps at %s, %s onto %s at %s um from their centre" \
     $slew_net_name $slew_before $worst_pin $moved_label [$buffer getName] \
     [spare_distance_um $buffer $centre_x $centre_y]]
