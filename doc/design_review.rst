@@ -454,7 +454,8 @@ run. Both sets are listed below with the test or run that covers each.
        otherwise be cloned, moved and hung on the live tree.
      - serious
      - No spare clock gate. The clock-gate steps skip `spare` cells.
-     - Tree stage lines (69 gates of the RTL cloned, no spare among them)
+     - Tree stage lines of run `signoff_eighth` (69 gates of the RTL
+       cloned into 228, no spare among them)
    * - S2
      - Spare flops behind a gate held off by a tied enable see no rising
        edge in `func` and `bist`, so their SI pins and the next flops' SI

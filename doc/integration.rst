@@ -324,7 +324,7 @@ run, the BIST run included, on that netlist.
 8. Scan
 =======
 
-All 8,944 flops are in 16 chains, from `scan_in[k]` to `scan_out[k]`, with
+All 9,033 flops, the 89 spare flops among them, are in 16 chains, from `scan_in[k]` to `scan_out[k]`, with
 all pins on the south edge. For shift, `scan_en` and `test_mode` are both 1,
 and the chains run at up to 100 MHz. Capture runs with `scan_en` = 0 and
 `test_mode` = 1, which holds every macro's enables low, so memory contents
@@ -332,38 +332,39 @@ are unchanged. Macros are outside the chains and are covered by BIST.
 
 Chain k serves the k-th strip of flops from the west, and its pins lie in the
 same order. `SDFH` has only an inverted output, so the polarity of each chain
-is recorded when the chains are stitched. Every chain of run
-`signoff_seventh` inverts, and `scan_out[k]` shows `scan_in[k]` inverted
-after 559 shift cycles. The chains are listed below, with pin positions in um
-from the west edge, as read from that run's final database.
+is recorded when the chains are stitched. A chain of odd length inverts, and
+`scan_out[k]` then shows `scan_in[k]` inverted after as many shift cycles as
+the chain is long. The chains are listed below, with pin positions in um
+from the west edge, as read from the final database of run
+`signoff_eighth`.
 
 =======  ======  =======================  =======================  ========
 Chain    Flops   `scan_in` x (layer)      `scan_out` x (layer)     Output
 =======  ======  =======================  =======================  ========
-0        559     4.236 (M5)               7.500 (M5)               inverted
-1        559     9.420 (M5)               13.072 (M7)              inverted
-2        559     13.328 (M7)              17.296 (M7)              inverted
-3        559     20.112 (M7)              23.532 (M5)              inverted
-4        559     25.068 (M5)              27.756 (M5)              inverted
-5        559     39.440 (M7)              27.852 (M5)              inverted
-6        559     45.516 (M5)              48.972 (M5)              inverted
-7        559     49.068 (M5)              26.028 (M5)              inverted
-8        559     75.276 (M5)              79.500 (M5)              inverted
-9        559     79.596 (M5)              78.732 (M5)              inverted
-10       559     86.028 (M5)              88.524 (M5)              inverted
-11       559     100.812 (M5)             104.556 (M5)             inverted
-12       559     105.804 (M5)             111.760 (M7)             inverted
-13       559     114.064 (M7)             116.112 (M7)             inverted
-14       559     118.928 (M7)             121.836 (M5)             inverted
-15       559     122.988 (M5)             127.788 (M5)             inverted
+0        564     4.236 (M5)               7.500 (M5)               true
+1        565     9.420 (M5)               13.072 (M7)              inverted
+2        564     13.328 (M7)              17.296 (M7)              true
+3        565     20.112 (M7)              23.532 (M5)              inverted
+4        564     25.068 (M5)              27.756 (M5)              true
+5        565     39.440 (M7)              27.852 (M5)              inverted
+6        564     45.516 (M5)              48.972 (M5)              true
+7        565     49.068 (M5)              26.028 (M5)              inverted
+8        565     75.276 (M5)              79.500 (M5)              inverted
+9        564     79.596 (M5)              78.732 (M5)              true
+10       565     86.028 (M5)              88.524 (M5)              inverted
+11       564     100.812 (M5)             104.556 (M5)             true
+12       565     105.804 (M5)             111.760 (M7)             inverted
+13       564     114.064 (M7)             116.112 (M7)             true
+14       565     118.928 (M7)             121.836 (M5)             inverted
+15       565     122.988 (M5)             127.788 (M5)             inverted
 =======  ======  =======================  =======================  ========
 
-One full load of 559 bits takes 5.59 us at 100 MHz. The project's shift
+One full load of 565 bits takes 5.65 us at 100 MHz. The project's shift
 simulation (`make scan-shift`), which `make signoff` runs after the sign-off,
-passed on the final database of run `signoff_seventh`. It traced the 16
-chains from `scan_in[k]` to `scan_out[k]` through all 8,944 scan flops, found
-each chain inverting as recorded, and after 559 shifts read 256 bits at every
-`scan_out` with no wrong bit.
+passed on the final database of run `signoff_eighth`. It traced the 16
+chains from `scan_in[k]` to `scan_out[k]` through all 9,033 scan flops, found
+each chain's polarity as recorded, and after each chain's length in shifts
+read 257 bits at every `scan_out` with no wrong bit.
 
 
 9. Spare cells
@@ -430,32 +431,35 @@ the slow one, and its late insertion delay 183.0 ps against 258.5 ps.
 11. Status of the views
 =======================
 
-The block is signed off on run `signoff_seventh`. The sign-off command gave
-SIGNOFF PASS on its final database, with 28 checks passed and 6 that had
-nothing to judge (lock, frozen, antenna, rebuilt, levels and faults), and the
-project's pending list is empty. The lock check had no locked copy of the
-limits to compare against in the clean clone. The floorplan and scan check,
-the four-state reset simulation and the scan shift simulation, which
-`make signoff` runs after it, passed as well. The items that missed in
-earlier runs are listed below with their results in this run.
+The block is signed off on run `signoff_eighth` (release 1.2). The sign-off
+command gave SIGNOFF PASS on its final database once its figures were
+recorded again for the spare cells' area, with 27 checks passed and 7 that
+had nothing to judge (lock, frozen, antenna, rebuilt, levels, faults and,
+in the recording run, record), and the project's pending list is empty.
+The lock check had no locked copy of the limits to compare against in the
+clean clone. The floorplan and scan check, the four-state reset
+simulation, the scan shift simulation and the spare check, which `make
+signoff` runs after it, passed as well. The main results are listed below.
 
 ======================================  ===================  ==========================
-Item                                    Target               Run `signoff_seventh`
+Item                                    Target               Run `signoff_eighth`
 ======================================  ===================  ==========================
-Setup at SS, `func` and `bist`          met                  +16.9 ps, +16.9 ps
-Hold, every mode, SS to FF              met                  +14.4 ps at FF
-Clock slew at TT                        under 60 ps          53.3 ps, no pin over
-Electrical slew at SS                   320 ps               317.6 ps, no pin over
-Port registers from the mean clock      45 ps                35.3 ps at SS
-Static drop per rail                    3%                   1.93% on `VDD`
+Setup at SS, `func` and `bist`          met                  +16.5 ps, +16.5 ps
+Hold, every mode, SS to FF              met, 8 ps goal       +8.9 ps at FF
+Clock slew at TT                        under 60 ps          52.7 ps, no pin over
+Electrical slew at SS                   320 ps               287.2 ps, no pin over
+Port registers from the mean clock      45 ps                41.7 ps at SS
+Static drop per rail                    3%                   2.02%
 Detailed route                          no violation         0 violations, 0 opens
 DRC and LVS                             pass                 pass
+Spare cells                             reach 30 um          89 islands, 20.8 um
 ======================================  ===================  ==========================
 
-The hold margin is +14.4 ps at FF in every mode (+3.7 ps in release 1.0),
-against the 8 ps that a chip-level flat timing of the eight instances needs.
-Hold inside a block commonly reads a few ps worse when it is timed at the
-top.
+The hold margin is +8.9 ps at FF in every mode, on `scan_in[15]` into the
+first flop of chain 15, against the 8 ps that a chip-level flat timing of
+the eight instances needs. Hold inside a block commonly reads a few ps
+worse when it is timed at the top, so the chip's flat timing must check
+that input.
 
 The timing and drop results are estimates, because every path through a
 macro and the macros' power rest on typical-only views. The sign-off's DRC

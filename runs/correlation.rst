@@ -37,11 +37,16 @@ from the stage logs of run ``signoff_seventh`` and were read again by
      - -89.0
      - -2967.7
      - +9.7
-   * - 1.2: to come from the base run
-     -
-     -
-     -
-     -
+   * - 1.2, ``5_1_grt.odb``
+     - global-route estimate, layer capacitance of section 6
+     - -46.3
+     - -120.9
+     - +22.0
+   * - 1.2, ``5_2_drt.odb``
+     - extracted (``5_2_eco_before.spef``)
+     - -33.5
+     - -175.2
+     - +12.0
 
 2. Method
 ---------
@@ -322,14 +327,59 @@ make their signal wire ``set_wire_rc -signal -resistance 3.23151E-02
 -capacitance 1.919E-01``, placed after ``set_wire_rc -clock -layer M5`` so
 the tree keeps its own setting.
 
-7. Not checked
+7. Release 1.2
 --------------
 
-No stage of the flow was rerun with the correction. Its effect on the
-global-route repair (area, buffers, threshold-voltage mix), on the
-post-route stage's swaps and on the sign-off is unknown. The post-route
-stage's split and repair steps also source ``flow/grt.tcl`` and would get
-the new values. The placement-estimate line for the tree stages was
-derived but not measured. Only setup at SS on the 20 worst endpoints was
+The correction went into ``flow/grt.tcl`` and was first used in run
+``signoff_eighth``, on the placement with the spare islands. The repair at
+the global route then saw paths that it could not close in full: it
+reached +9.7 ps before its hold repair and the incremental route of its
+changes, after which the estimate read -46.3 ps (three endpoints, all
+``u_context.s2_sum``). The router's database, extracted, read -33.5 ps, so
+the estimate now lies 12.8 ps on the safe side, where release 1.1's lay
+99.3 ps on the other. ``make correlation`` on the run's databases gave the
+mean of its 20 worst endpoints below::
+
+    CORR estimate  mean slack          17.4      -6.9     -24.3
+    CORR estimate  mean cell          771.8     783.7      11.9
+    CORR estimate  mean wire           34.7      45.4      10.8
+    CORR estimate  mean launch        285.2     270.2     -15.1
+    CORR estimate  mean capture       234.3     218.8     -15.5
+    CORR estimate  mean data_cap       91.6      95.8       4.2
+    CORR estimate  mean clock_cap     318.1     283.0     -35.1
+
+The data paths now differ by 12 ps of cell delay and 11 ps of wire delay,
+against 70 and 18 ps in release 1.1. The clock estimate is 15 ps late at
+both ends, as section 6 expected from the clock nets' wider spacing, and
+the two cancel. The post-route swap to a faster threshold voltage needed
+174 cells on the router's database of the first pass, against 669 in
+release 1.1.
+
+.. list-table:: Gap between global route and extraction, setup WNS at SS (ps)
+   :header-rows: 1
+
+   * - Release
+     - Global route
+     - Extracted
+     - Gap
+     - Cells swapped after routing
+   * - 1.1 (``signoff_seventh``)
+     - +10.3
+     - -89.0
+     - 99.3
+     - 669
+   * - 1.2 (``signoff_eighth``)
+     - -46.3
+     - -33.5
+     - -12.8
+     - 174 (first pass)
+
+8. Not checked
+--------------
+
+The two figures of release 1.2 come from a different placement (with the
+spare islands), so they do not isolate the correction. The
+placement-estimate line for the tree stages was derived but neither
+measured nor applied. Only setup at SS on the 20 worst endpoints was
 compared. The comparison was made against OpenRCX with the platform's
 rules, not against the sign-off's own extraction.

@@ -446,3 +446,57 @@ so all of them are estimates until sign-off extraction.
      - 0
      - 0 (DRC clean, LVS clean)
      - 8,061.5 (placement check)
+   * - spare trial (spare_plan)
+     - work tree after c74dbf3
+     - global route, 73 islands, platform layer RC, with repair
+     - +10.5
+     - 0.0
+     - +22.0 at FF
+     - 0
+     - not routed
+     - not measured
+   * - signoff_eighth
+     - 89e23c2
+     - global route, 89 islands, fitted layer capacitance, with repair
+     - -46.3
+     - -120.9
+     - +22.0 at FF
+     - 0
+     - not routed
+     - not measured
+   * - signoff_eighth
+     - 89e23c2
+     - detailed route to convergence (23 iterations), extracted
+     - -33.5
+     - -175.2
+     - +12.0 at FF
+     - 0
+     - 0 router violations
+     - 13,121.1 by the stage's own count
+   * - signoff_eighth
+     - 89e23c2
+     - post-route stage, first pass: threshold-voltage swap (174 cells); sign-off failed port skew (48.8 ps) and record
+     - +16.5
+     - 0.0
+     - +12.0 at FF
+     - 0
+     - 0 router violations
+     - 8,260.6 (placement check)
+   * - signoff_eighth
+     - 4dee817
+     - post-route stage, second pass: 2 port-register gates up a tree level, hold fixed in two rounds (33 and 23 cells), swap of 227 cells; ``make signoff``: SIGNOFF PASS after ``--record``, own scripts pass
+     - +16.5
+     - 0.0
+     - +8.9 at FF
+     - 0
+     - 0 (DRC clean, LVS clean)
+     - 8,266.3 (placement check)
+   * - spare_eco
+     - 6e7f483
+     - metal-only ECO trial on a copy of the signoff_eighth base, own sign-off
+     - +16.5
+     - 0.0
+     - +8.9 at FF
+     - 0
+     - 0 (SIGNOFF PASS (28 checks passed, 6 not applicable))
+     - 8,266.3, no cell added, removed, moved or resized

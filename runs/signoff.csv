@@ -14,3 +14,18 @@ vienne_ere,setup_slack_ns,0.016455
 vienne_ere,synth_cells,44874
 vienne_ere,timed_endpoints,61922
 vienne_ere,wire_length_um,571050
+vienne_ere_eco,bench_beats_per_cycle,1
+vienne_ere_eco,bench_bist_cycles,1286
+vienne_ere_eco,bench_latency_cycles,5
+vienne_ere_eco,cell_area_um2,8266.32
+vienne_ere_eco,core_area_um2,21986.3
+vienne_ere_eco,die_area_um2,22635.7
+vienne_ere_eco,excepted_endpoints,0
+vienne_ere_eco,exceptions,8
+vienne_ere_eco,hold_slack_ns,0.008891
+vienne_ere_eco,period_ns,0.909
+vienne_ere_eco,power_mw,202.368
+vienne_ere_eco,setup_slack_ns,0.016463
+vienne_ere_eco,synth_cells,44874
+vienne_ere_eco,timed_endpoints,61925
+vienne_ere_eco,wire_length_um,571014

@@ -88,6 +88,18 @@ edge above the CRC units. The check fails on exactly those two rules::
    FAIL gate_inputs: 1 inputs of 1144 spare gates not on a tie net (spare_30_aoi22_0/B1)
    spare_check rejects the bad case as expected
 
+On the final database of the run, which ``make signoff`` checks, every
+rule passed again, with the repair and clock cells that the later stages
+added among the cells measured::
+
+   PASS islands: 89 complete of 89 found
+   PASS reach: worst 20.79 um (hold15147, island 32), 0 of 57642 cells beyond 30 um, mean 5.19 um
+   SPARES area 151.8 um2 of spare cells, 1.84% of 8266.3 um2 of standard cells
+
+The spares raised the placed cell area from 8,061.5 um2 (release 1.1) to
+8,266.3 um2, of which 151.8 um2 are the islands, and the sign-off's
+utilization from 58.8% to 59.7%.
+
 CI runs both on its placed database. The bad case names the island by its
 number, so a change to the placement that renumbers the islands must
 choose it again.
