@@ -274,7 +274,8 @@ After reset `STATUS.init_done` rises when the initialization sweep is done,
 --------
 
 The registers are listed below. Every register is 32 bits, and bits that are
-not named read 0 and ignore writes.
+not named read 0 and ignore writes. RO registers ignore writes, WO registers read 0,
+and a bit of an RW1C register is cleared by writing 1 to it.
 
 .. list-table::
    :header-rows: 1
@@ -372,6 +373,12 @@ not named read 0 and ignore writes.
      - RW
      - 0
      - counter
+   * - 0x068
+     - `ERROR_SEEN`
+     - RW1C
+     - 0
+     - [0] crc, [1] length, [2] sequence, [3] framing (section 10.4), from
+       release 1.3
    * - 0x080
      - `BIST_CONTROL`
      - WO
@@ -477,6 +484,36 @@ credits resume and the sweep runs. `STATUS.init_done` rises when the sweep is
 done. A refused start sets refused and changes nothing else.
 
 
+10.4 Error summary
+------------------
+
+`ERROR_SEEN` (from release 1.3) tells software whether any error has
+occurred since reset or since it was last cleared, without reading the four
+error counters. Each bit follows one counter, as listed below.
+
+===  ==========  =================
+Bit  Field       Counter
+===  ==========  =================
+0    crc         `CRC_ERRORS`
+1    length      `LENGTH_ERRORS`
+2    sequence    `SEQUENCE_ERRORS`
+3    framing     `FRAMING_ERRORS`
+===  ==========  =================
+
+A bit is set at the edge at which its counter takes one or more events
+(section 10.2), so the bit and its counter change at the same edge. It then
+stays set until software clears it. A write that is performed at an edge
+clears each bit written as 1, and bits written as 0 are unchanged. A bit
+whose counter takes an event at the edge of the clearing write stays set,
+because the event wins, as a counter written at the edge at which it counts
+keeps that edge's events. Bits 31:4 read 0 and ignore writes.
+
+Reset clears the register. A BIST run does not, nor does a write to a
+counter, which loads the counter only. A read returns the register as it was
+before the edge at which the read is performed (section 7). Address 0x06C is
+not mapped and reads 0.
+
+
 11. Requests that meet
 ======================
 
@@ -496,7 +533,12 @@ address or resource.
      - The read returns the value before the change.
    * - back-to-back register requests
      - Performed in order at the latency of section 7. A read right after a
-       write to the same address returns the written value.
+       write to the same RW register returns the written value.
+   * - `ERROR_SEEN` read right after a clearing write
+     - The read returns the bits that the write did not clear, plus those
+       whose counters took an event at the edge of the write.
+   * - `ERROR_SEEN` cleared at the edge at which its counter takes an event
+     - The bit stays set. The counter takes the event too.
    * - register request in cycle 1 or 2 after reset
      - Held and performed when the internal reset ends (section 9). A second
        request in those cycles is dropped.
