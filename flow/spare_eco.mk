@@ -13,7 +13,7 @@ SPARE_ECO_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                      NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 SPARE_ECO_RUN      = $(SPARE_ECO_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/spare_eco.tcl
 
-SPARE_ECO_HASH := $(shell echo $(FINAL_HASH) $(call flow_hash,$(FLOW_PROJECT)/flow/spare_eco.tcl $(FLOW_PROJECT)/flow/spare_eco.mk) | sha256sum | cut -c1-16)
+SPARE_ECO_HASH := $(shell echo $(FINAL_HASH) $(call flow_hash,$(addprefix $(FLOW_PROJECT)/flow/,spare_eco.tcl spare_procs.tcl spare_eco.mk)) | sha256sum | cut -c1-16)
 
 .PHONY: spare-eco spare-eco-signoff
 
