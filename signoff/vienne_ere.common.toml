@@ -2,7 +2,6 @@
 # vienne_ere.common.toml: modes, macros and exceptions of the flat block
 # =============================================================================
 
-design   = "design.json"
 patience = 3
 
 # -----------------------------------------------------------------------------

@@ -3,6 +3,7 @@
 # =============================================================================
 
 include = ["signoff/vienne_ere.limits.toml", "signoff/vienne_ere.common.toml", "signoff/vienne_ere.goals.toml"]
+design  = "design.json"
 
 [files]
 synth = "build/route/results/asap7/vienne_ere/base/1_2_yosys.v"

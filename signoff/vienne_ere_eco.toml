@@ -3,6 +3,7 @@
 # =============================================================================
 
 include = ["signoff/vienne_ere.limits.toml", "signoff/vienne_ere.common.toml", "signoff/vienne_ere.goals.toml"]
+design  = "design.json"
 
 # The netlist is still the base's synthesis: the trial changes no function.
 [files]
