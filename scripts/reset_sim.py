@@ -15,6 +15,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--out", required=True)
 parser.add_argument("--edits")
+parser.add_argument("--design", default="design.json")
 parser.add_argument("--reset-cycles", type=int, default=8)
 parser.add_argument("--run-cycles", type=int, default=100)
 parser.add_argument("--timeout", type=int, default=600)
@@ -55,7 +56,7 @@ def run(command, log, timeout=None):
 # -----------------------------------------------------------------------------
 # The RTL is copied so that the failure case can edit it. Each edit line reads
 # FILE | TEXT | REPLACEMENT, and TEXT must occur exactly once.
-design = json.load(open(os.path.join(project, "design.json")))
+design = json.load(open(os.path.join(project, args.design)))
 files = design["files"]
 package = [name for name in files if name.endswith("ere_pkg.sv")]
 files = package + [name for name in files if name not in package]

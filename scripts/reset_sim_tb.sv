@@ -90,6 +90,20 @@ module reset_sim_tb;
     {scan_en, test_mode, scan_in} = '0;
   endtask
 
+  // Once the internal reset has ended, every word from 0x000 to 0x08C is
+  // read once, so that a register without a reset shows as an unknown
+  // reg_rdata.
+  localparam int READ_WORDS = 36;
+
+  task automatic read_after_reset(input int cycle);
+    int word;
+    word = cycle - RESET_END - 2;
+    if (word >= 0 && word < READ_WORDS) begin
+      reg_req  = 1'b1;
+      reg_addr = 12'(4 * word);
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Output rules
   // ---------------------------------------------------------------------------
@@ -106,6 +120,7 @@ module reset_sim_tb;
     if (unknown_only ? ^cq_valid === 1'bx : cq_valid !== 1'b0)     names = {names, " cq_valid"};
     if (unknown_only ? ^lw_valid === 1'bx : lw_valid !== '0)         names = {names, " lw_valid"};
     if (unknown_only && ^scan_out === 1'bx)                          names = {names, " scan_out"};
+    if (unknown_only && reg_ack === 1'b1 && ^reg_rdata === 1'bx)    names = {names, " reg_rdata"};
     return names;
   endfunction
 
@@ -135,9 +150,10 @@ module reset_sim_tb;
     credits   = 0;
     for (int cycle = 1 - low_cycles; cycle <= run_cycles; cycle++) begin
       rst_n = cycle >= 1;
-      if (cycle >= 1)
+      if (cycle >= 1) begin
         idle_inputs();
-      else
+        read_after_reset(cycle);
+      end else
         disturb_inputs();
       #4;
       check(phase, cycle, first_low);
