@@ -477,9 +477,135 @@ proc spare_list {kinds} {
 }
 
 # -----------------------------------------------------------------------------
+# Spares taken by an ECO
+# -----------------------------------------------------------------------------
+# SPARE_USED lists one "instance role" a line. A listed spare must be wired
+# into the logic, and every spare not listed is held to the free-spare rules
+# below.
+set used [dict create]
+set used_state [dict create]
+set used_list none
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    set used_list $::env(SPARE_USED)
+    if {[catch {open $used_list} used_file]} {
+        puts "FAIL used_list: $used_file"
+        exit 1
+    }
+    set bad_lines {}
+    set number 0
+    foreach line [split [read $used_file] "\n"] {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        set fields [regexp -all -inline {\S+} $line]
+        # The role goes into a CSV table, so it must hold no comma or quote.
+        if {[llength $fields] != 2 || [regexp {[,"]} $line]} {
+            lappend bad_lines "line $number \"$line\""
+        } elseif {[dict exists $used [lindex $fields 0]]} {
+            lappend bad_lines "line $number lists [lindex $fields 0] again"
+        } else {
+            dict set used [lindex $fields 0] [lindex $fields 1]
+        }
+    }
+    close $used_file
+    verdict used_list [expr {[dict size $used] > 0 && [llength $bad_lines] == 0}] \
+        "[dict size $used] spares listed in $used_list[expr {[llength $bad_lines] ? ", [llength $bad_lines] lines unparsed ([sample $bad_lines])" : ""}]"
+
+    # Tie cells are the island's own ties and are never taken.
+    set spare_of [dict create]
+    dict for {island contents} $spares {
+        dict for {kind insts} $contents {
+            foreach inst $insts {
+                dict set spare_of [$inst getName] [list $inst $island $kind]
+            }
+        }
+    }
+    set unknown {}
+    dict for {name role} $used {
+        if {![dict exists $spare_of $name]} {
+            lappend unknown "$name not found"
+            dict set used_state $name missing
+        } elseif {[lindex [dict get $spare_of $name] 2] ni [list {*}$gate_kinds flop]} {
+            lappend unknown "$name is a tie cell"
+            dict set used_state $name tie
+        }
+    }
+    tally used_names "listed spares" [dict size $used] $unknown \
+        "[llength $unknown] of [dict size $used] listed spares not a spare gate or flop of an island"
+
+    # A gate is taken when its output is loaded and an input is on a live
+    # net, the flop when D is. A listed spare that is still tied is stale.
+    set unconnected {}
+    dict for {name role} $used {
+        if {[dict exists $used_state $name]} {
+            continue
+        }
+        lassign [dict get $spare_of $name] inst island kind
+        set faults {}
+        if {$kind eq "flop"} {
+            set net [[$inst findITerm D] getNet]
+            if {$net eq "NULL" || [llength [net_drivers $net]] != 1} {
+                lappend faults "D not driven"
+            } elseif {[tie_driven $net]} {
+                lappend faults "still free, D tied"
+            }
+        } else {
+            set live 0
+            set loads 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isInputSignal]} {
+                    if {$net eq "NULL" || [llength [net_drivers $net]] != 1} {
+                        lappend faults "[[$iterm getMTerm] getName] not driven"
+                    } elseif {![tie_driven $net]} {
+                        set live 1
+                    }
+                }
+                if {[$iterm isOutputSignal] && $net ne "NULL"} {
+                    incr loads [llength [net_loads $net]]
+                }
+            }
+            if {!$live && !$loads} {
+                lappend faults "still free, inputs tied and output open"
+            } elseif {!$live} {
+                lappend faults "inputs tied"
+            } elseif {!$loads} {
+                lappend faults "output open"
+            }
+        }
+        if {[llength $faults]} {
+            lappend unconnected "$name [join $faults {, }]"
+            dict set used_state $name [expr {[string match "still free*" [lindex $faults end]] ? "free" : "open"}]
+        } else {
+            dict set used_state $name taken
+        }
+    }
+    set wired [llength [lsearch -all -not -regexp [dict values $used_state] {^(missing|tie)$}]]
+    tally used_connected "listed spares" $wired $unconnected \
+        "[llength $unconnected] of $wired listed spares not wired into the logic"
+}
+
+proc excepted {all free} {
+    set taken [expr {[llength $all] - [llength $free]}]
+    return [expr {$taken ? ", $taken taken excepted" : ""}]
+}
+
+proc free_spares {insts} {
+    set free {}
+    foreach inst $insts {
+        if {![dict exists $::used [$inst getName]]} {
+            lappend free $inst
+        }
+    }
+    return $free
+}
+
+# -----------------------------------------------------------------------------
 # Spare gates
 # -----------------------------------------------------------------------------
-set gates [spare_list $gate_kinds]
+set gates [free_spares [spare_list $gate_kinds]]
 set floating {}
 set loaded {}
 foreach inst $gates {
@@ -492,16 +618,18 @@ foreach inst $gates {
         }
     }
 }
+set all_gates [spare_list $gate_kinds]
 tally gate_inputs "spare gates" [llength $gates] $floating \
-    "[llength $floating] inputs of [llength $gates] spare gates not on a tie net"
+    "[llength $floating] inputs of [llength $gates] spare gates not on a tie net[excepted $all_gates $gates]"
 tally gate_outputs "spare gates" [llength $gates] $loaded \
-    "[llength $loaded] of [llength $gates] spare gate outputs loaded"
+    "[llength $loaded] of [llength $gates] spare gate outputs loaded[excepted $all_gates $gates]"
 
 # -----------------------------------------------------------------------------
 # Tie nets
 # -----------------------------------------------------------------------------
 # Every net that an island's gates or flop tie to, and its own spare_N_hi and
-# spare_N_lo, must be driven by that island's tie cells.
+# spare_N_lo, must be driven by that island's tie cells. Of a taken spare,
+# only the inputs still on a tie net count.
 set tie_faults {}
 set tie_nets 0
 dict for {island contents} $spares {
@@ -522,7 +650,8 @@ dict for {island contents} $spares {
         foreach inst $insts {
             foreach iterm [$inst getITerms] {
                 set pin [[$iterm getMTerm] getName]
-                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ($kind ne "flop" || $pin eq "D")} {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ($kind ne "flop" || $pin eq "D") &&
+                    (![dict exists $used [$inst getName]] || [tie_driven [$iterm getNet]])} {
                     dict set nets [[$iterm getNet] getName] [$iterm getNet]
                 }
             }
@@ -546,16 +675,27 @@ tally tie_nets "spare tie nets" $tie_nets $tie_faults \
 # Spare flops
 # -----------------------------------------------------------------------------
 # SE and CLK may pass an even number of inverters. SI and QN may pass only
-# buffers, which the flow adds on scan links for hold.
+# buffers, which the flow adds on scan links for hold. A taken flop keeps
+# its scan link on QN beside its new loads.
+proc scan_link {end flop} {
+    if {[string match *dbBTerm* $end]} {
+        return [string match {scan_out\[*\]} [$end getName]]
+    }
+    return [expr {[$end getInst] ne $flop && [[$end getMTerm] getName] eq "SI" &&
+                  [string match SDFH* [[[$end getInst] getMaster] getName]]}]
+}
+
 set flops [spare_list flop]
+set free_flops [free_spares $flops]
 foreach check {flop_d flop_se flop_clk flop_si flop_qn} {
     set flop_faults($check) {}
 }
 foreach flop $flops {
     set name [$flop getName]
+    set taken [dict exists $used $name]
 
     set iterm [$flop findITerm D]
-    if {$iterm eq "NULL" || ![tie_driven [$iterm getNet]]} {
+    if {!$taken && ($iterm eq "NULL" || ![tie_driven [$iterm getNet]])} {
         lappend flop_faults(flop_d) "$name D"
     }
 
@@ -584,24 +724,26 @@ foreach flop $flops {
     set net [[$flop findITerm QN] getNet]
     if {$net eq "NULL"} {
         lappend flop_faults(flop_qn) "$name QN unconnected"
-    } else {
-        set ends [trace_forward $net]
-        set end [lindex $ends 0]
-        if {[llength $ends] != 1} {
-            lappend flop_faults(flop_qn) "$name QN reaches [llength $ends] loads"
-        } elseif {[string match *dbBTerm* $end]} {
-            if {![string match {scan_out\[*\]} [$end getName]]} {
-                lappend flop_faults(flop_qn) "$name QN reaches [pin_name $end]"
-            }
-        } elseif {[$end getInst] eq $flop || [[$end getMTerm] getName] ne "SI" ||
-                  ![string match SDFH* [[[$end getInst] getMaster] getName]]} {
-            lappend flop_faults(flop_qn) "$name QN reaches [pin_name $end]"
+    } elseif {[catch {trace_forward $net} ends]} {
+        lappend flop_faults(flop_qn) "$name QN $ends"
+    } elseif {$taken} {
+        set links 0
+        foreach end $ends {
+            incr links [scan_link $end $flop]
         }
+        if {$links != 1} {
+            lappend flop_faults(flop_qn) "$name QN reaches $links scan links"
+        }
+    } elseif {[llength $ends] != 1} {
+        lappend flop_faults(flop_qn) "$name QN reaches [llength $ends] loads"
+    } elseif {![scan_link [lindex $ends 0] $flop]} {
+        lappend flop_faults(flop_qn) "$name QN reaches [pin_name [lindex $ends 0]]"
     }
 }
 
+tally flop_d "spare flops" [llength $free_flops] $flop_faults(flop_d) \
+    "[llength $flop_faults(flop_d)] of [llength $free_flops] spare flops with D not on a tie net[excepted $flops $free_flops]"
 set flop_rules {
-    flop_d   "D not on a tie net"
     flop_se  "SE not on scan_en"
     flop_clk "CLK not on the free clock tree"
     flop_si  "SI not on a scan link"
@@ -671,15 +813,44 @@ tally keepout "spare cells" [llength $all_spares] $on_blockage \
 # -----------------------------------------------------------------------------
 # Summary
 # -----------------------------------------------------------------------------
+# A listed spare counts as used only when the check found it taken.
+set used_count [dict create]
+dict for {name state} $used_state {
+    if {$state eq "taken"} {
+        lassign [dict get $spare_of $name] inst island kind
+        dict incr used_count "$island $kind"
+        dict incr used_count "all $kind"
+    }
+}
+proc used_of {island kind} {
+    return [expr {[dict exists $::used_count "$island $kind"] ? [dict get $::used_count "$island $kind"] : 0}]
+}
+
 puts [format "SPARES islands %d complete, %d found" [llength $complete] $found]
 foreach {kind master_name count} $island_cells {
     set masters {}
+    set present 0
     dict for {key total} $kind_total {
         if {[lindex $key 0] eq $kind} {
             lappend masters "[lindex $key 1] $total"
+            incr present $total
         }
     }
-    puts [format "SPARES   %-6s %d per island, %s" $kind $count [expr {[llength $masters] ? [join $masters ", "] : "none"}]]
+    set inventory ""
+    if {$used_list ne "none" && $kind ni {tiehi tielo}} {
+        set inventory [format ", %d used, %d free" [used_of all $kind] [expr {$present - [used_of all $kind]}]]
+    }
+    puts [format "SPARES   %-6s %d per island, %s%s" $kind $count [expr {[llength $masters] ? [join $masters ", "] : "none"}] $inventory]
+}
+if {$used_list ne "none"} {
+    set taken_names {}
+    dict for {name state} $used_state {
+        if {$state eq "taken"} {
+            lappend taken_names $name
+        }
+    }
+    puts [format "SPARES used %d of %d listed in %s: %s" [llength $taken_names] [dict size $used] $used_list \
+        [expr {[llength $taken_names] ? [sample $taken_names] : "none"}]]
 }
 if {$cell_area > 0} {
     puts [format "SPARES area %.1f um2 of spare cells, %.2f%% of %.1f um2 of standard cells" \
@@ -697,7 +868,7 @@ if {$cell_area > 0} {
 if {[info exists ::env(SPARE_OUT)] && $::env(SPARE_OUT) ne ""} {
     file mkdir $::env(SPARE_OUT)
     set table [open $::env(SPARE_OUT)/islands.csv w]
-    puts $table "island,x_um,y_um,width_um,complete,cells_served,unit,unit_share,contents"
+    puts $table "island,x_um,y_um,width_um,complete,cells_served,unit,unit_share,contents,used,free"
     foreach island [lsort -integer [dict keys $spares]] {
         lassign $island_box($island) x0 y0 x1 y1
         set cells [expr {[dict exists $served $island] ? [dict get $served $island] : 0}]
@@ -709,23 +880,52 @@ if {[info exists ::env(SPARE_OUT)] && $::env(SPARE_OUT) ne ""} {
             set share [expr {100.0 * [lindex $ranked 1] / [tcl::mathop::+ {*}[dict values $served_unit($island)]]}]
         }
         set contents {}
+        set taken {}
+        set free {}
         foreach {kind master_name count} $island_cells {
             set present [expr {[dict exists $spares $island $kind] ? [llength [dict get $spares $island $kind]] : 0}]
             lappend contents "$kind $present"
+            if {$kind in {tiehi tielo}} {
+                continue
+            }
+            if {[used_of $island $kind]} {
+                lappend taken "$kind [used_of $island $kind]"
+            }
+            lappend free "$kind [expr {$present - [used_of $island $kind]}]"
         }
-        puts $table [format "%d,%.3f,%.3f,%.3f,%s,%d,%s,%.0f,%s" $island [um $x0] [um $y0] [um [expr {$x1 - $x0}]] \
-            [expr {$island in $complete ? "yes" : "no"}] $cells $unit $share [join $contents "; "]]
+        puts $table [format "%d,%.3f,%.3f,%.3f,%s,%d,%s,%.0f,%s,%s,%s" $island [um $x0] [um $y0] [um [expr {$x1 - $x0}]] \
+            [expr {$island in $complete ? "yes" : "no"}] $cells $unit $share [join $contents "; "] \
+            [expr {[llength $taken] ? [join $taken "; "] : "none"}] [join $free "; "]]
     }
     close $table
 
     set table [open $::env(SPARE_OUT)/kinds.csv w]
-    puts $table "kind,master,per_island,total"
+    puts $table "kind,master,per_island,total,used,free"
     foreach {kind master_name count} $island_cells {
         set total 0
         if {[dict exists $kind_total "$kind $master_name"]} {
             set total [dict get $kind_total "$kind $master_name"]
         }
-        puts $table "$kind,$master_name,$count,$total"
+        if {$kind in {tiehi tielo}} {
+            puts $table "$kind,$master_name,$count,$total,-,-"
+        } else {
+            puts $table "$kind,$master_name,$count,$total,[used_of all $kind],[expr {$total - [used_of all $kind]}]"
+        }
+    }
+    close $table
+
+    # State is taken, free (still tied), open (partly wired), missing or tie.
+    set table [open $::env(SPARE_OUT)/used.csv w]
+    puts $table "instance,island,kind,master,role,state"
+    dict for {name role} $used {
+        set island -
+        set kind -
+        set master_name -
+        if {[dict exists $spare_of $name]} {
+            lassign [dict get $spare_of $name] inst island kind
+            set master_name [[$inst getMaster] getName]
+        }
+        puts $table "$name,$island,$kind,$master_name,$role,[dict get $used_state $name]"
     }
     close $table
 
@@ -736,6 +936,8 @@ if {[info exists ::env(SPARE_OUT)] && $::env(SPARE_OUT) ne ""} {
     puts $table [format "cell_area      %.3f" $cell_area]
     puts $table "reach_um       $reach"
     puts $table "worst_um       $worst_distance"
+    puts $table "used_list      $used_list"
+    puts $table "used           [llength [lsearch -all [dict values $used_state] taken]]"
     puts $table "failures       $failures"
     close $table
     puts "SPARES tables in $::env(SPARE_OUT)"
