@@ -10,6 +10,7 @@ include flow/flow.mk
 include flow/route.mk
 include flow/handoff.mk
 include flow/spare_eco.mk
+include flow/error_seen.mk
 include scripts/checks.mk
 include scripts/spares.mk
 include scripts/docs.mk

@@ -8,7 +8,8 @@ DFT_RESULTS := $(DFT_PROJECT)/build/flow/results/asap7/vienne_ere/base
 DFT_CASES   := $(DFT_PROJECT)/tests/cases
 
 # The placed database by default; make signoff passes the final one.
-SCAN_DB ?= $(DFT_RESULTS)/3_place.odb
+SCAN_DB  ?= $(DFT_RESULTS)/3_place.odb
+SCAN_OUT ?= scan_shift
 
 DFT_SCAN = python3 $(DFT_PROJECT)/scripts/scan_shift.py --db $(SCAN_DB) \
            --chains $(DFT_RESULTS)/scan_chains.txt --order $(DFT_RESULTS)/scan_order.txt
@@ -20,7 +21,7 @@ DFT_RESET = python3 $(DFT_PROJECT)/scripts/reset_sim.py
 # Scan shift on the placed or final netlist
 # -----------------------------------------------------------------------------
 scan-shift:
-	$(DFT_SCAN) --out $(DFT_WORK)/scan_shift
+	$(DFT_SCAN) --out $(DFT_WORK)/$(SCAN_OUT)
 
 # The edited netlist must fail on exactly the chains it breaks.
 scan-shift-bad:

@@ -7,6 +7,7 @@ SIM_WORK    := $(SIM_PROJECT)/build/bist_netlist
 
 # A new flow run rewrites the final netlist in place.
 BIST_NETLIST ?= build/route/results/asap7/vienne_ere/base/6_final.v
+BIST_OUT     ?= routed
 BIST_FAULT   := u_completion.g_bank[0].u_queue.read_data[63]=0
 
 BIST_SIM = python3 $(SIM_PROJECT)/scripts/bist_netlist.py --netlist $(BIST_NETLIST)
@@ -17,7 +18,7 @@ BIST_SIM = python3 $(SIM_PROJECT)/scripts/bist_netlist.py --netlist $(BIST_NETLI
 # BIST on the routed netlist
 # -----------------------------------------------------------------------------
 bist-netlist:
-	$(BIST_SIM) --out $(SIM_WORK)/routed
+	$(BIST_SIM) --out $(SIM_WORK)/$(BIST_OUT)
 
 # Bit 63 of the even completion macro lies in the record's reserved field,
 # which is written as zero, so the tie is seen by BIST alone. The run must
