@@ -8,26 +8,33 @@ CONFIG  := signoff/vienne_ere.toml
 
 include flow/flow.mk
 include flow/route.mk
-include flow/handoff.mk
 include flow/spare_eco.mk
 include flow/error_seen.mk
+include flow/handoff.mk
 include scripts/checks.mk
 include scripts/spares.mk
 include scripts/docs.mk
 include scripts/netlist_sim.mk
 
-.PHONY: all ci bench mutants early checks model signoff lint
+.PHONY: all ci bench mutants error-seen-mutants early checks model signoff lint
 
 all: flow-place
 
 # -----------------------------------------------------------------------------
 # Function
 # -----------------------------------------------------------------------------
+# The base's RTL is frozen and its bench locked, so CI judges its bench only,
+# and its coverage and mutants stand in make signoff. The patched copy of
+# release 1.3 holds every base module, and CI runs its coverage and mutants.
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
+
+error-seen-mutants: error-seen-copy
+	signoff run signoff/vienne_ere_error_seen.toml --only design,bench,coverage,mutants \
+	  --out build/signoff/error_seen_mutants
 
 lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module vienne_ere \
@@ -51,16 +58,17 @@ checks: flow-place
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-ci: mutants flow-place early checks reset-sim reset-sim-bad
+ci: bench error-seen-mutants flow-place early checks reset-sim reset-sim-bad reset-sim-error-seen \
+    reset-sim-error-seen-bad
 
 # -----------------------------------------------------------------------------
 # Whole sign-off
 # -----------------------------------------------------------------------------
 # The command's verdict is kept while the own scripts run after it, and each
-# own script runs whatever the others gave. The spare-cell ECO trial and its
-# own sign-off come last, on a copy of the final database. SIGNOFF OPEN (exit 0, every miss
-# on the pending list) counts as a finished run here; the README says what is
-# signed off.
+# own script runs whatever the others gave. The spare-cell trial and the
+# ERROR_SEEN ECO come last, each on a copy of the base's final database with
+# its own sign-off. SIGNOFF OPEN (exit 0, every miss on the pending list)
+# counts as a finished run here; the README says what is signed off.
 signoff: flow-final
 	mkdir -p build/signoff
 	status=0; \
@@ -69,5 +77,12 @@ signoff: flow-final
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(ROUTE_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) spare-check SPARE_DB=$(ROUTE_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) bist-netlist || status=1; \
+	$(MAKE) eco-nets || status=1; \
+	$(MAKE) eco-nets-bad || status=1; \
 	$(MAKE) spare-eco-signoff || status=1; \
+	$(MAKE) spare-check-used-bad || status=1; \
+	$(MAKE) eco-error-seen-signoff || status=1; \
+	$(MAKE) eco-error-seen-checks || status=1; \
+	$(MAKE) spare-power || status=1; \
 	exit $$status

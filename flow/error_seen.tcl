@@ -16,20 +16,29 @@ if {$step eq "edit"} {
 } elseif {$step eq "holds"} {
     # One sign-off mode's SDC, or the flow's own, on the base or the ECO
     set mode $::env(ECO_MODE)
+    set spef $::env(RESULTS_DIR)/$::env(ECO_DB).spef
     if {$mode eq "flow"} {
         load_design $::env(ECO_DB).odb $::env(ECO_DB).sdc
     } else {
+        # A mode's port budgets count from the registers' mean clock arrival,
+        # which the SDC measures on the routed tree as it is read, so the
+        # parasitics come first.
         source $::env(SCRIPTS_DIR)/read_liberty.tcl
         read_db $::env(RESULTS_DIR)/$::env(ECO_DB).odb
+        foreach corner {slow fast} {
+            read_spef -corner $corner $spef
+        }
+        set ::clock_tree_built 1
         read_sdc $::env(CONSTRAINTS_DIR)/$mode.sdc
     }
-    set spef $::env(RESULTS_DIR)/$::env(ECO_DB).spef
 } else {
     error "ECO_STEP is $step, not edit, report or holds"
 }
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+if {$step ne "holds" || $mode eq "flow"} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
 }
 
 set block [ord::get_db_block]

@@ -4,9 +4,11 @@
 
 HANDOFF_DIR ?= $(FLOW_PROJECT)/build/handoff
 
-# The final stage is a prerequisite. HANDOFF_FINAL_STAMP= writes the views
-# from the final results as they stand.
-HANDOFF_FINAL_STAMP ?= $(ROUTE_STAMPS)/final-$(FINAL_HASH)
+# From release 1.3 the views are the ERROR_SEEN ECO's, whose stage is a
+# prerequisite. HANDOFF_FINAL_STAMP= writes the views from the results as
+# they stand, and HANDOFF_RESULTS names another final database's folder.
+HANDOFF_RESULTS     ?= $(ERROR_SEEN_RESULTS)
+HANDOFF_FINAL_STAMP ?= $(ROUTE_STAMPS)/error-seen-$(ERROR_SEEN_HASH)
 
 # The copied SDC sources its neighbours through CONSTRAINTS_DIR.
 HANDOFF_ORFS = $(ROUTE_ORFS) run NUM_CORES=2 CONSTRAINTS_DIR=$(HANDOFF_DIR) HANDOFF_DIR=$(HANDOFF_DIR)
@@ -16,9 +18,9 @@ HANDOFF_ORFS = $(ROUTE_ORFS) run NUM_CORES=2 CONSTRAINTS_DIR=$(HANDOFF_DIR) HAND
 handoff: $(HANDOFF_FINAL_STAMP)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(ROUTE_RESULTS)/6_final.gds $(HANDOFF_DIR)/vienne_ere.gds
-	cp $(ROUTE_RESULTS)/6_final.v $(HANDOFF_DIR)/vienne_ere.v
-	cp $(ROUTE_RESULTS)/6_final.spef $(HANDOFF_DIR)/vienne_ere.spef
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/vienne_ere.gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_DIR)/vienne_ere.v
+	cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF_DIR)/vienne_ere.spef
 # The integration SDC is a copy of the functional mode's. The BIST and shift
 # modes' SDCs and the files that all three source are copied alongside.
 	cp $(FLOW_PROJECT)/constraints/func.sdc $(HANDOFF_DIR)/vienne_ere.sdc
@@ -28,8 +30,8 @@ handoff: $(HANDOFF_FINAL_STAMP)
 # One session for each corner's model
 	for corner in slow fast; do \
 	  $(HANDOFF_ORFS) RUN_SCRIPT=$(FLOW_PROJECT)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$$corner \
-	    HANDOFF_CORNER=$$corner HANDOFF_DB=$(ROUTE_RESULTS)/6_final.odb \
-	    HANDOFF_SPEF=$(ROUTE_RESULTS)/6_final.spef > /dev/null || \
+	    HANDOFF_CORNER=$$corner HANDOFF_DB=$(HANDOFF_RESULTS)/6_final.odb \
+	    HANDOFF_SPEF=$(HANDOFF_RESULTS)/6_final.spef > /dev/null || \
 	    { tail -20 $(ROUTE_LOGS)/7_handoff_$$corner.log; exit 1; }; \
 	done
 	$(HANDOFF_ORFS) RUN_SCRIPT=$(FLOW_PROJECT)/flow/handoff_check.tcl RUN_LOG_NAME_STEM=7_handoff_check \
