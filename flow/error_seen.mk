@@ -146,7 +146,7 @@ reset-sim-error-seen-bad: error-seen-copy
 	status=$$?; grep -E "^(edit|FAIL)" $(DFT_WORK)/reset_sim_error_seen_bad.log; \
 	grep -o -E "^FAIL \S+ \S+ \S+ \S+" $(DFT_WORK)/reset_sim_error_seen_bad.log | sed 's/:$$//' | LC_ALL=C sort -u \
 	  > $(DFT_WORK)/reset_sim_error_seen_bad.failed; \
-	test $$status -ne 0 && test -z "$$(LC_ALL=C comm -13 $(DFT_WORK)/reset_sim_error_seen_bad.failed \
+	test $$status -ne 0 && test -s $(DFT_CASES)/reset_sim_error_seen_bad/expected.txt && test -z "$$(LC_ALL=C comm -13 $(DFT_WORK)/reset_sim_error_seen_bad.failed \
 	  $(DFT_CASES)/reset_sim_error_seen_bad/expected.txt)" && \
 	echo "reset_sim rejects the patched RTL with a flag left without reset as expected"
 

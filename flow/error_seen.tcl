@@ -331,9 +331,10 @@ foreach {inst_name pin_name net_name} $loads {
 # or the flow's own constraints (the holds_*_5_eco_base.txt lists, written
 # before this step), takes a spare HB1xp67 on its own pin, for the goal of
 # 10 ps after routing: the delay cell nearest the pin on the way from the
-# driver drives the pin, and the old net drives the delay cell. An endpoint
-# with less than 150 ps of setup at SS (the delay cell takes up to 121 ps
-# there) is left as it is and listed.
+# driver drives the pin, and the old net drives the delay cell. The pin is
+# timed again, and where its setup at SS falls under 40 ps (the goal's 13 ps
+# and the new wire's share) the delay cell is taken out again and the
+# endpoint listed.
 set repair {}
 foreach list_file [lsort [glob $::env(RESULTS_DIR)/holds_*_5_eco_base.txt]] {
     set file [open $list_file]
@@ -355,10 +356,6 @@ foreach name [lsort [dict keys $repair]] {
     }
     set pin [spare_pin $iterm]
     set setup [get_property $pin slack_max]
-    if {$setup < 150.0} {
-        puts [format "ERROR SEEN ECO hold repair: %s %.1f ps left, setup only %.1f ps" $name $slack $setup]
-        continue
-    }
     set old [$iterm getNet]
     set from {}
     foreach driver [$old getITerms] {
@@ -368,16 +365,27 @@ foreach name [lsort [dict keys $repair]] {
     }
     lassign [[$iterm getInst] getLocation] x y
     set delay [spare_nearest delay $x $y $from]
-    incr repaired
-    set delayed [spare_new_net error_seen_hold_$repaired]
+    set delayed [spare_new_net error_seen_hold_[expr {$repaired + 1}]]
     spare_connect $delay A $old
     spare_connect $delay Y $delayed
     spare_connect [$iterm getInst] [[$iterm getMTerm] getName] $delayed
+    if {[get_property $pin slack_max] < 40.0} {
+        puts [format "ERROR SEEN ECO hold repair: %s %.1f ps left, setup %.1f ps with %s and %.1f ps without" \
+            $name $slack [get_property $pin slack_max] [$delay getName] $setup]
+        spare_connect [$iterm getInst] [[$iterm getMTerm] getName] $old
+        spare_connect $delay A [spare_island_net $delay lo]
+        [$delay findITerm Y] disconnect
+        dict unset ::touched [$delayed getName]
+        odb::dbNet_destroy $delayed
+        continue
+    }
+    incr repaired
     puts $used "[$delay getName] hold_$repaired"
-    puts [format "ERROR SEEN ECO hold repair: %s %.1f ps through %s (%s um away), %.1f ps before routing, setup %.1f ps" \
+    puts [format "ERROR SEEN ECO hold repair: %s %.1f ps through %s (%s um away), %.1f ps before routing, setup %.1f ps (%.1f ps without)" \
         $name $slack [$delay getName] [spare_distance_um $delay $x $y] [get_property $pin slack_min] \
-        [get_property $pin slack_max]]
+        [get_property $pin slack_max] $setup]
 }
+puts "ERROR SEEN ECO hold repair: $repaired endpoints through spare delay cells"
 close $used
 spare_hold
 

@@ -46,5 +46,5 @@ reset-sim-bad:
 	  > $(DFT_WORK)/reset_sim_bad.log 2>&1; \
 	status=$$?; grep -E "^(edit|FAIL)" $(DFT_WORK)/reset_sim_bad.log; \
 	grep -o -E "^FAIL \S+ \S+ \S+ \S+" $(DFT_WORK)/reset_sim_bad.log | sed 's/:$$//' | LC_ALL=C sort -u > $(DFT_WORK)/reset_sim_bad.failed; \
-	test $$status -ne 0 && test -z "$$(LC_ALL=C comm -13 $(DFT_WORK)/reset_sim_bad.failed $(DFT_CASES)/reset_sim_bad/expected.txt)" && \
+	test $$status -ne 0 && test -s $(DFT_CASES)/reset_sim_bad/expected.txt && test -z "$$(LC_ALL=C comm -13 $(DFT_WORK)/reset_sim_bad.failed $(DFT_CASES)/reset_sim_bad/expected.txt)" && \
 	echo "reset_sim rejects the bad RTL as expected"

@@ -79,8 +79,8 @@ for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", netlist, re.M 
 # -----------------------------------------------------------------------------
 # Every register output, port and macro output is a random source, and the
 # gates are evaluated bitwise over all vectors at once. The word address is
-# drawn from a short list in three of four vectors, so that decodes of it are
-# seen true.
+# 0x01A in three of ten vectors and drawn from a short list of its neighbours
+# in most others, so that decodes of it are seen true.
 width = args.vectors
 mask = (1 << width) - 1
 rng = random.Random(1)
@@ -117,7 +117,8 @@ def register(name):
 
 words = [0x1A, 0x1B, 0x0A, 0x3A, 0x10, 0x12, 0x18, 0x1E, 0x5A, 0x9A, 0x21, 0x02]
 for source in ("u_registers.held_word", "reg_addr_s0"):
-    drawn = [rng.choice(words) if rng.random() < 0.75 else rng.getrandbits(10) for _ in range(width)]
+    drawn = [0x1A if draw < 0.3 else rng.choice(words) if draw < 0.75 else rng.getrandbits(10)
+             for draw in (rng.random() for _ in range(width))]
     for bit in range(10):
         name = f"{source}[{bit + (2 if source == 'reg_addr_s0' else 0)}]"
         if name not in registers:
@@ -177,9 +178,16 @@ meaning = {
 for bit in range(4):
     meaning[f"data_{bit}_n"] = f"access_data[{bit}] inverted"
 
-# The read data registers' old D: the read value of the base, zero unless a
-# read is performed, checked on the vectors without a read only.
+# The read data registers' old D: the read value of the base, which must be
+# zero without a read and at a read of word 0x01A, where the flags are ORed
+# in.
 reads = access & ~write & mask
+word_1a = mask
+for bit in range(10):
+    word_1a &= word[bit] if (0x1A >> bit) & 1 else ~word[bit]
+reads_1a = reads & word_1a & mask
+if reads_1a == 0:
+    fail("the vectors never read word 0x01A")
 
 # -----------------------------------------------------------------------------
 # The ECO's table of live nets
@@ -207,8 +215,11 @@ for name, net, driver in rows:
     if name.startswith("rdata_"):
         if value(net) & ~reads & mask:
             fail(f"{name}: {net} is not zero without a read")
+        elif value(net) & reads_1a:
+            fail(f"{name}: {net} is not zero at a read of word 0x01A")
         else:
-            print(f"PASS {name}: {net} is zero without a read")
+            print(f"PASS {name}: {net} is zero without a read and at a read of word 0x01A "
+                  f"({bin(reads_1a).count('1')} such reads)")
         continue
     if name not in functions_of:
         fail(f"{name}: no function is known for it")
@@ -229,7 +240,7 @@ for name, function in functions_of.items():
 if args.out and not failures:
     header = ["Name", "Net", "Driver", "Function"]
     body = [[f"`{name}`", f"`{net}`", f"`{drivers[net][1]}`",
-             "read value, 0 without a read" if name.startswith("rdata_") else meaning[name]]
+             "read value, 0 without a read and at 0x01A" if name.startswith("rdata_") else meaning[name]]
             for name, net, driver in rows]
     widths = [max(len(cell) for cell in column) for column in zip(header, *body)]
     rule = "  ".join("=" * size for size in widths)
