@@ -556,3 +556,119 @@ run. Both sets are listed below with the test or run that covers each.
        by the own spare check, which read 23.1 um at worst on the first
        placed database.
      - Own spare check on the placed and final databases
+
+
+7. Review of the functional ECO plan of release 1.3
+===================================================
+
+The plan of release 1.3 (the `ERROR_SEEN` register in metal through the
+spares of the 1.2 base, Vienne-ERE specification, section 14.5) was reviewed
+twice. The first review was held on the work order, before any design work,
+and its findings E1 to E5 were fixed in the plan. The second was held by one
+reviewer on the written plan, the patch, the ECO script and its sign-off
+configuration, with cases worked on the base's final netlist and database
+before the first full ECO run. Both sets are listed below with the test or
+run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 33 8 33 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A spare register with synchronous reset built as a `nand2` of the
+       inverted next state and the active-low reset inverts the flag, so a
+       flag with no event reads 1 after the first edge and then toggles. A
+       reset from `rst_n` would break the rule that the raw reset reaches
+       only its capture register.
+     - serious
+     - D = NAND(next, not reset), loads on QN, and the specification's
+       section 14.4 is corrected. The flags reset from `register_reset`
+       (live nets `reset_low` and `reset_high`, checked by function).
+     - `rtl` and `equiv` of the ECO, the patched bench on the ECO netlist
+       (`gatesim`), `make eco-nets`
+   * - E2
+     - The common file set `design`, which an including file can't
+       override, so `rtl` would compare the ECO with the base RTL and the
+       bench would never read 0x068.
+     - serious
+     - `design` is in each configuration. make writes the patched copy's
+       own design file (`scripts/design_copy.py`).
+     - ECO sign-off with `design`, `bench`, `rtl` and `equiv` judged on the
+       patched copy
+   * - E3
+     - The reset simulation read the root design file only and checked no
+       register, so it would pass a flag without reset.
+     - serious
+     - `--design` names the patched copy, and every word from 0x000 to
+       0x08C is read after each reset, so an unreset register reads
+       unknown.
+     - `make reset-sim-error-seen` and its failing case (flags without
+       reset, every run fails on `reg_rdata`), both in CI
+   * - E4
+     - The interface document said that a read right after a write to the
+       same address returns the written value, which a write-1-to-clear
+       register contradicts.
+     - serious
+     - The row is limited to RW registers, and two rows give the outcome
+       for `ERROR_SEEN` (interface document, section 11).
+     - Patched bench run `error_seen`: clear then read, clear and event at
+       one edge, write of 0
+   * - E5
+     - A second bench, coverage and mutant run in series would take CI
+       from 19 to about 24 to 29 minutes.
+     - minor
+     - CI runs the base's bench only and the patched copy's coverage and
+       mutants, since the copy holds every base module. `make signoff`
+       keeps the base's coverage and mutants.
+     - CI time in the release record
+   * - R13-1
+     - The first patch held the RTL only, so the copy ran the locked bench,
+       which never reads 0x068: bench, `gatesim`, coverage and mutants
+       would pass whatever the flags did.
+     - serious
+     - The patch carries the reference model's flags and the bench run
+       `error_seen`, and the flags are checked in the random runs.
+     - Patched bench, coverage and mutants in CI and in the ECO sign-off
+   * - R13-2
+     - The worst endpoint, `scan_in[15]` into the first flop of chain 15,
+       has 131 ps of setup at SS before the edit, under the 150 ps guard
+       of the hold repair, so it would be skipped and hold would stay at
+       +8.9 ps. The guard took the delay cell's 121 ps into a 40 um net,
+       where next to one pin it takes 39 to 53 ps.
+     - serious
+     - Each pin is timed with its delay cell in place, and the cell is
+       taken out only where setup falls under 40 ps. The delay figures
+       name their load (specification, section 14.5.4).
+     - Hold lists before and after the ECO in its run record, `goals` of
+       the ECO sign-off (hold at least 10 ps)
+   * - R13-3
+     - The failing case of the patched reset simulation did not exist,
+       and its recipe passed with the expected list missing.
+     - serious
+     - The case exists (flags without reset), and both reset cases fail
+       when their expected list is missing or empty.
+     - `make reset-sim-error-seen-bad` and `make reset-sim-bad` in CI
+   * - R13-4
+     - The live-net check judged the read data registers' old D only
+       without a read, not at a read of 0x01A, which the OR relies on.
+     - minor
+     - It also checks old D at a read of 0x01A, and fails when no vector
+       reads that word.
+     - `make eco-nets`
+   * - R13-5
+     - The specification said that a hold miss on a new path is repaired,
+       but the script repairs the base's endpoints only.
+     - minor
+     - The specification says that new endpoints are timed after routing
+       and listed with every other endpoint. Before routing they had +31
+       to +75 ps of hold at FF.
+     - Hold list after the ECO in its run record
+
+The review could not show whether `equiv` matches each spare flop to its
+register of the resynthesized netlist, whose stored value has the opposite
+polarity. The ECO's sign-off judges it.

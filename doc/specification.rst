@@ -1158,16 +1158,105 @@ live net, and the output pin is connected to the net of the loads that it
 is to drive, which are moved off their old driver. A `nand2` input that the
 new logic needs at 1 moves to the island's high tie. A spare register gets
 its D from the live net and drives its loads from QN, which keeps its scan
-link. QN is inverted and the scan flop has no reset, so a register of the
-RTL with its synchronous reset is built as a `nand2` of the inverted next
-state and the active-low reset into D, and a register without reset as an
-`inv` into D. The
-wires of every touched net are removed, and the incremental global route
+link. QN is inverted and the scan flop has no reset, so D takes the
+inverted next state. A register of the RTL with a synchronous reset is built
+as D = NAND(next, not reset): reset gives D = 1 and QN = 0, and otherwise QN
+takes the next state one edge later. A register without reset takes an `inv`
+into D. The reset is the register's own unit reset (`register_reset` for the
+register block), never `rst_n`, which reaches only its capture register
+(section 8). The wires of every touched net are removed, and the incremental global route
 and the detailed router then route those nets. No cell is added, removed,
 moved or resized, so every base layer, fill included, is unchanged. A hold
-miss on a new path is repaired with a `delay` cell of the same island,
-in series with the live net.
+miss is repaired with a `delay` cell in series with the pin that misses.
 
 The procedure is tried on a copy of each base release by the flow's own ECO
 stage, which has its own sign-off configuration with a frozen-base table
 and the release goals.
+
+14.5 Release 1.3: error summary in metal
+----------------------------------------
+
+Release 1.3 adds the `ERROR_SEEN` register (Vienne-ERE interface document,
+section 10.4) to the 1.2 base by a metal-only change through the spares.
+The base's RTL, bench and flow stay as released, so `make signoff` builds
+the 1.2 base exactly. The RTL, reference model and bench changes are one
+patch (`eco/error_seen.patch`), which make applies to a copy of the sources
+under `build/error_seen`. The copy is synthesized with the base's synthesis
+settings, and its netlist is the reference that the ECO netlist must equal.
+The ECO is the flow variant `error_seen` (`flow/error_seen.tcl`, make target
+`eco-error-seen`), which starts from the base's final database and uses the
+procedures of the 1.2 trial (`flow/spare_procs.tcl`).
+
+14.5.1 Logic
+~~~~~~~~~~~~
+
+The patched RTL keeps the flags in the register block with a synchronous
+reset from the block's own reset. Flag k is set when its counter takes an
+event, and kept unless a write to 0x068 performed at that edge has data bit
+k set:
+
+    next(k) = event(k) or (seen(k) and not (write_068 and data(k)))
+
+The event of a counter is its increment being nonzero, which the register
+block forms from registered strobes: the CRC verdicts of the four lanes, the
+saturations of the four lanes and the header length error, the sequence
+errors of the four lanes, and the framing error. A read performed at 0x068
+returns the flags in bits 3:0. The word address 0x01A lies in the counter
+page (bits 9:4 equal 1) at an index above the last counter, where the base
+reads 0, so the read value is the base's value ORed with the flags.
+
+Synthesized with the base's script, the patched RTL gives 4,133 cells in
+the register block against the base's 4,108, four of them the new
+registers `error_seen[3:0]`. The rest of the netlist differs by 34 cells of
+restructuring and holds the same registers. The change needs four
+registers and 26 gates of the island kinds, listed in section 14.5.3.
+
+14.5.2 Live nets
+~~~~~~~~~~~~~~~~
+
+The change reads 27 nets of the base. They were found by their function in
+the base's final netlist: every register output is a random source, the
+gates are evaluated from the kit's Liberty functions, and each net's values
+are compared with the function that the change needs, in either polarity.
+Where several copies of a net exist (the repair buffers of a net with many
+loads), the copy that passes nearest the spares that read it is taken.
+`scripts/eco_nets.py` (make target `eco-nets`) checks each net of the ECO's
+table against its function and fails on a net of the wrong function or
+driver. Register outputs are QN, so an event strobe's net is high while its
+lane has no event. The nets are listed below.
+
+.. include:: generated/error_seen_nets.rst
+
+14.5.3 Spare map
+~~~~~~~~~~~~~~~~
+
+The address decode sits in island 63, next to the word address nets of the
+register block. Each flag sits in an island near its event strobes, and the
+four read gates sit near the read data registers. Every island lies within
+the register block. The flags use one of two forms, chosen by the gates
+that their island has left. With three event nets a, b and c and the clear
+term folded into the kept flag, D = NOR(NAND(a, b), kept) and c, ORed with
+reset (`ao22`). Where the island's second `ao22` is needed for a read gate,
+the kept flag is inverted (`aoi22`) and D = NOR(NAND(a, b), NAND(c, kept_n)),
+ORed with reset. The map is listed below.
+
+.. include:: generated/error_seen_map.rst
+
+14.5.4 Hold repair
+~~~~~~~~~~~~~~~~~~
+
+The base's worst hold slack at FF is +8.9 ps, on `scan_in[15]` into the first
+flop of chain 15 (run `signoff_eighth`). Before the edit, the ECO stage
+lists every endpoint under +12 ps of hold in each sign-off mode and in the
+flow's own constraints. Each endpoint under +12 ps at FF takes the spare
+`HB1xp67` nearest its pin on the way from its driver, in series with its
+own pin. Next to one pin the delay cell adds 20 to 26 ps at FF and 39 to
+53 ps at SS, against 40 to 55 ps and up to 121 ps into the 40 um of an ECO
+net (section 14.1). The pin is timed again with the delay cell in place,
+and where its setup at SS falls under 40 ps (the 13 ps goal and the new
+wire's share) the cell is taken out again and the endpoint is listed. The
+new endpoints of the flags and read gates are not repaired. Their hold is
+timed after routing, and they stand in the list after the change like every
+other endpoint. The lists before and after the change are kept in the ECO's
+run record.
+
