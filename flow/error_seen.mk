@@ -16,8 +16,9 @@ ERROR_SEEN_RTL     := $(patsubst $(FLOW_PROJECT)/rtl/%,$(ERROR_SEEN_COPY)/rtl/%,
 
 ERROR_SEEN_COPY_HASH  := $(shell echo $(call flow_hash,$(ERROR_SEEN_PATCH) $(ERROR_SEEN_SOURCES) \
                            $(FLOW_PROJECT)/scripts/design_copy.py) | sha256sum | cut -c1-16)
-ERROR_SEEN_SYNTH_HASH := $(shell echo '$(FLOW_DONT_USE)' $(ERROR_SEEN_COPY_HASH) \
-                           $(call flow_hash,$(filter-out $(RTL_FILES),$(SYNTH_INPUTS))) | sha256sum | cut -c1-16)
+ERROR_SEEN_SYNTH_HASH := $(shell echo '$(FLOW_DONT_USE)' $(ERROR_SEEN_COPY_HASH) $(SYNTH_HASH) \
+                           $(call flow_hash,$(filter-out $(RTL_FILES),$(SYNTH_INPUTS)) \
+                           $(FLOW_PROJECT)/flow/register_names.py) | sha256sum | cut -c1-16)
 
 ERROR_SEEN_SYNTH   := $(FLOW_WORK)/results/asap7/vienne_ere/error_seen/1_2_yosys.v
 ERROR_SEEN_RESULTS := $(ROUTE_WORK)/results/asap7/vienne_ere/error_seen
@@ -53,7 +54,8 @@ $(ERROR_SEEN_COPY)/copy-$(ERROR_SEEN_COPY_HASH):
 
 error-seen-synth: $(FLOW_STAMPS)/error-seen-synth-$(ERROR_SEEN_SYNTH_HASH)
 
-$(FLOW_STAMPS)/error-seen-synth-$(ERROR_SEEN_SYNTH_HASH): $(ERROR_SEEN_COPY)/copy-$(ERROR_SEEN_COPY_HASH)
+$(FLOW_STAMPS)/error-seen-synth-$(ERROR_SEEN_SYNTH_HASH): $(ERROR_SEEN_COPY)/copy-$(ERROR_SEEN_COPY_HASH) \
+    $(FLOW_STAMPS)/synth-$(SYNTH_HASH)
 	mkdir -p $(FLOW_STAMPS)
 	rm -f $(FLOW_STAMPS)/error-seen-synth-*
 	start=$$(date +%s); \
@@ -61,6 +63,7 @@ $(FLOW_STAMPS)/error-seen-synth-$(ERROR_SEEN_SYNTH_HASH): $(ERROR_SEEN_COPY)/cop
 	$(ERROR_SEEN_SYNTH_ORFS) do-yosys-canonicalize do-yosys && \
 	python3 $(FLOW_PROJECT)/flow/lane_names.py $(ERROR_SEEN_SYNTH) \
 	  $(FLOW_HOME)/platforms/asap7/lib/NLDM > $(FLOW_WORK)/logs/asap7/vienne_ere/error_seen/1_3_lane_names.log && \
+	python3 $(FLOW_PROJECT)/flow/register_names.py --base $(FLOW_RESULTS)/1_2_yosys.v --netlist $(ERROR_SEEN_SYNTH) && \
 	$(ERROR_SEEN_SYNTH_ORFS) -o $(ERROR_SEEN_SYNTH) -o $(dir $(ERROR_SEEN_SYNTH))1_2_yosys.sdc do-1_synth && \
 	$(call FLOW_TIME,error_seen_synth)
 	grep -A3 "Chip area" $(FLOW_WORK)/reports/asap7/vienne_ere/error_seen/synth_stat.txt | head -4
