@@ -84,5 +84,7 @@ signoff: flow-final
 	$(MAKE) spare-check-used-bad || status=1; \
 	$(MAKE) eco-error-seen-signoff || status=1; \
 	$(MAKE) eco-error-seen-checks || status=1; \
+	$(MAKE) eco-registers || status=1; \
+	$(MAKE) eco-registers-bad || status=1; \
 	$(MAKE) spare-power || status=1; \
 	exit $$status

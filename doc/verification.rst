@@ -476,3 +476,70 @@ at once.
 judged together. Two wrong verdicts of opposite sense in one beat would cancel,
 unless one of them belongs to a written fragment, whose record then shows it.
 ``DROPS`` and the other counters are judged at the end of each phase only.
+
+
+11. Patched bench of release 1.3
+================================
+
+Release 1.3 adds `ERROR_SEEN` (Vienne-ERE interface document, section 10.4)
+as a metal-only change on the frozen 1.2 base. The locked bench above stays
+as it is and runs on the base. The bench changes are part of the patch
+`eco/error_seen.patch`, which make applies with the RTL change to a copy of
+the sources under `build/error_seen`. The patched bench was written from the
+interface document.
+
+The reference model keeps the four flags and applies each edge as the kept
+flags (those not cleared by a write performed at that edge) ORed with the
+edge's events. Reset clears them, and BIST and counter writes leave them
+alone. A beat's framing and header length events fall at edge 3 and its CRC,
+saturation and sequence events at edge 5 (interface document, section 10.2).
+Every timed read of 0x068 in any run is checked against the model for the
+edge before it is performed. The end-of-phase counter check also reads
+`ERROR_SEEN` and requires each flag to equal "its counter moved since reset
+or since the flag was last cleared". The runs `random`, `errors` and `drops`
+mix reads of 0x068 and clearing writes of random data into their register
+traffic, and `random` also sends a wrong `fab_sop` on 1% of beats and a first
+header of length 0 in 2% of cells, so that every flag is raised there.
+
+The new run `error_seen` checks each of the following as a step of its own:
+
+* Each flag at its counter's edge, for CRC, header length, saturation,
+  sequence and framing errors, with `ERROR_SEEN` read in every cycle on one
+  pass and the counter on another, and each bit then cleared alone.
+* Several events in one cycle (three CRC errors and a sequence error at one
+  edge, a framing and a header length error one edge earlier).
+* Writes of 0 and of bits 31:4, single bits, pairs and all four bits, each
+  followed at once by a read that must return the bits not cleared.
+* A clear one edge before, at and one edge after an event, at edge 5 and at
+  edge 3. At its own edge the event wins.
+* A counter write at its own event edge, and writes of all four counters with
+  the flags clear and set, which leave the flags alone.
+* 0x06C reads 0, also after a write of all ones, bits 31:4 read 0, and
+  address bits 1:0 are ignored.
+* Flags that survive a BIST run, its sweep and the beats discarded on stale
+  credits, and work afterwards.
+* Reset in mid-traffic with every flag set, including a read held in the
+  first cycle after reset.
+
+The patched bench has twelve runs, the most that the design file allows. On
+the patched copy the sign-off command gave the results below (a run of
+`signoff run signoff/vienne_ere_error_seen.toml --only
+design,bench,coverage,mutants` on the copy of commit 0974e36 with the
+patch applied).
+
+=======================  ==========================================
+Check                    Result
+=======================  ==========================================
+Bench                    every run passes
+Line coverage            100% (872 of 872)
+Branch coverage          99.6% (261 of 262)
+Mutants, all modules     28 of 30 caught, 3 proved equivalent
+Mutants, control         19 of 20 caught, 2 proved equivalent
+=======================  ==========================================
+
+No mutant of that draw fell in the new logic, so seven faults were planted in
+the patched RTL by hand, one at a time, and the patched bench was run on
+each. Every one failed `error_seen`: a flag cleared by a write of 0, an event
+that loses to a clear at the same edge, a flag cleared by a BIST start, the
+flags also read at 0x06C, a flag set one edge late, a counter write that
+clears the flags, and the length and sequence bits swapped.

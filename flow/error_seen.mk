@@ -185,3 +185,30 @@ eco-map:
 	python3 $(FLOW_PROJECT)/scripts/eco_map.py --eco $(FLOW_PROJECT)/flow/error_seen.tcl \
 	  --edit-log $(ERROR_SEEN_LOGS)/5_eco_edit.log --report-log $(ERROR_SEEN_LOGS)/6_eco_report.log \
 	  --out $(FLOW_PROJECT)/doc/generated/error_seen_map.rst $(if $(ERROR_SEEN_MAP_RUN),--run $(ERROR_SEEN_MAP_RUN))
+
+# -----------------------------------------------------------------------------
+# Next states of the ECO netlist against the patched synthesis
+# -----------------------------------------------------------------------------
+# Stands in for the points that equiv leaves undecided: every register's
+# next state, with scan_en and test_mode at 0, on random vectors of the same
+# sources in both netlists. The four flags are the spare flops, which store
+# the inverse. The failing case pairs two CRC terms of the base wrongly.
+ERROR_SEEN_PAIRS := --pair 'spare_57_flop_0=~u_registers.error_seen[0]' --pair 'spare_56_flop_0=~u_registers.error_seen[1]' \
+                    --pair 'spare_51_flop_0=~u_registers.error_seen[2]' --pair 'spare_60_flop_0=~u_registers.error_seen[3]'
+REGISTER_COMPARE  = python3 $(FLOW_PROJECT)/scripts/register_compare.py
+
+.PHONY: eco-registers eco-registers-bad
+
+eco-registers: eco-error-seen error-seen-synth
+	$(REGISTER_COMPARE) --final $(ERROR_SEEN_RESULTS)/6_final.v --synth $(ERROR_SEEN_SYNTH) $(ERROR_SEEN_PAIRS)
+
+eco-registers-bad: $(ROUTE_STAMPS)/final-$(FINAL_HASH)
+	mkdir -p $(FLOW_PROJECT)/build/eco_nets
+	$(REGISTER_COMPARE) --final $(ROUTE_RESULTS)/6_final.v --synth $(ROUTE_RESULTS)/1_2_yosys.v \
+	  $$(sed 's/^/--pair /' $(DFT_CASES)/register_compare_bad/pairs.txt) > $(FLOW_PROJECT)/build/eco_nets/registers_bad.log 2>&1; \
+	status=$$?; grep "^FAIL" $(FLOW_PROJECT)/build/eco_nets/registers_bad.log | head -3; \
+	grep -o -E "^FAIL next state of \S+" $(FLOW_PROJECT)/build/eco_nets/registers_bad.log | LC_ALL=C sort -u \
+	  > $(FLOW_PROJECT)/build/eco_nets/registers_bad.failed; \
+	test $$status -ne 0 && test -s $(DFT_CASES)/register_compare_bad/expected.txt && \
+	test -z "$$(LC_ALL=C comm -13 $(FLOW_PROJECT)/build/eco_nets/registers_bad.failed $(DFT_CASES)/register_compare_bad/expected.txt)" && \
+	echo "register_compare rejects the wrong pairing as expected"
