@@ -4,12 +4,13 @@
 # =============================================================================
 
 import argparse
-import glob
-import gzip
 import os
 import random
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from netlist_eval import Netlist, cell_functions  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
@@ -29,84 +30,20 @@ def fail(message):
 
 
 # -----------------------------------------------------------------------------
-# Cell functions from the kit's Liberty
-# -----------------------------------------------------------------------------
-functions = {}
-library = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lib/NLDM")
-for path in sorted(glob.glob(f"{library}/*_RVT_TT_*.lib*")):
-    text = (gzip.open(path, "rt") if path.endswith(".gz") else open(path)).read()
-    for cell in re.finditer(r'\bcell\s*\(\s*"?(\w+?)_ASAP7_75t_R"?\s*\)', text):
-        end = text.find("\n  cell (", cell.end())
-        body = text[cell.end():end if end > 0 else len(text)]
-        for pin in re.finditer(r'pin\s*\(\s*"?(\w+)"?\s*\)\s*\{(.*?)\n\s*(?=pin|\}|bus)', body, re.S):
-            found = re.search(r'function\s*:\s*"([^"]+)"', pin.group(2))
-            if found:
-                functions.setdefault(cell.group(1), {})[pin.group(1)] = found.group(1)
-if not functions:
-    sys.exit(f"eco_nets: no cell functions in {library}")
-
-
-def kind(cell):
-    return re.sub(r"_ASAP7_75t_\w+$", "", cell)
-
-
-# -----------------------------------------------------------------------------
-# Netlist
-# -----------------------------------------------------------------------------
-try:
-    netlist = open(args.netlist).read()
-except OSError as error:
-    sys.exit(f"eco_nets: {error}")
-drivers = {}
-registers = {}
-for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", netlist, re.M | re.S):
-    cell, name, body = match.groups()
-    if cell in ("module", "input", "output", "wire"):
-        continue
-    name = name.lstrip("\\")
-    pins = {pin.group(1): pin.group(2).strip().lstrip("\\")
-            for pin in re.finditer(r"\.(\w+)\((\\\S+ |[^()]*?)\)", body)}
-    outputs = functions.get(kind(cell), {})
-    for pin, net in pins.items():
-        if pin in outputs or (kind(cell).startswith(("SDFH", "ICG")) and pin in ("QN", "GCLK")) \
-                or pin.startswith("rd_out"):
-            drivers[net] = (name, cell, pin, pins)
-    if kind(cell).startswith("SDFH"):
-        registers[name.split("$")[0]] = pins["QN"]
-
-# -----------------------------------------------------------------------------
-# Random evaluation
+# Netlist and random sources
 # -----------------------------------------------------------------------------
 # Every register output, port and macro output is a random source, and the
 # gates are evaluated bitwise over all vectors at once. The word address is
 # 0x01A in three of ten vectors and drawn from a short list of its neighbours
 # in most others, so that decodes of it are seen true.
+netlist = Netlist(args.netlist, cell_functions(), args.vectors)
 width = args.vectors
-mask = (1 << width) - 1
+mask = netlist.mask
 rng = random.Random(1)
-values = {}
-sys.setrecursionlimit(200000)
-
-
-def value(net):
-    if net in values:
-        return values[net]
-    if net not in drivers:
-        values[net] = rng.getrandbits(width)
-        return values[net]
-    name, cell, pin, pins = drivers[net]
-    base = kind(cell)
-    if base.startswith(("SDFH", "ICG", "fake")):
-        values[net] = rng.getrandbits(width)
-    elif base.startswith("TIEHI"):
-        values[net] = mask
-    elif base.startswith("TIELO"):
-        values[net] = 0
-    else:
-        inputs = {key: value(other) for key, other in pins.items() if key not in functions[base]}
-        expression = functions[base][pin].replace("!", " ~").replace("*", "&").replace("+", "|")
-        values[net] = eval(expression, {}, inputs) & mask
-    return values[net]
+drivers = netlist.drivers
+registers = {name: pins["QN"] for name, (_, pins) in netlist.registers.items()}
+values = netlist.values
+value = netlist.value
 
 
 def register(name):
