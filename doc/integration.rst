@@ -376,8 +376,11 @@ one row of 16 fixed cells with its own tie cells: gates with their inputs
 tied and their outputs open, two buffers, two hold delay cells and one
 scan flop in a chain. A change takes a spare out of its tie-off in metal
 alone, and the flow's ECO trial stage (`make spare-eco`) shows the
-procedure on a copy of each base. The islands' places and contents follow,
-generated from the final database.
+procedure on a copy of each base. Release 1.3 took 30 spares for the
+`ERROR_SEEN` register and 28 delay cells for hold (Vienne-ERE
+specification, section 14.5). The islands' places and contents follow,
+generated from the ECO's final database, with the spares that it took and
+what each island keeps for the next change.
 
 .. include:: generated/spare_islands.rst
 
@@ -386,7 +389,8 @@ generated from the final database.
 ==================
 
 `make handoff` writes the integration views into `build/handoff/` from the
-final database, which `make flow-final` builds. `make pin-table` writes the
+final database of the release. From release 1.3 that is the `ERROR_SEEN`
+ECO's database, which `make eco-error-seen` builds on the base's. `make pin-table` writes the
 pin table of section 2 from the same database, with `PIN_TABLE_RUN` naming
 the run in its opening sentence. The files are listed below.
 

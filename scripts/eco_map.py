@@ -117,7 +117,7 @@ for name, spare in flops.items():
     net = flag_nets[name]
     if net not in routed:
         fail(f"no length of {net} in the logs")
-    rows.append([f"`{spare}`", f"`{net}` ({name})", "D from the row above its QN's loads", half[net][0],
+    rows.append([f"`{spare}`", f"`{net}` ({name})", "D from the row above it", half[net][0],
                  f"{half[net][1]:.1f}", f"{routed[net]:.1f}"])
 out.append("Each spare below drives the net named, with the inputs listed (hi and lo are its "
            "island's ties). Lengths are the half perimeter of the net's pins and the routed length"
@@ -144,7 +144,9 @@ for island in sorted(taken):
     left = ISLAND - taken[island]
     rows.append([island, ", ".join(f"{kind} {count}" for kind, count in sorted(taken[island].items())),
                  ", ".join(f"{kind} {count}" for kind, count in sorted(left.items()) if count)])
-out.append("The islands that the change takes from keep the spares listed below, besides their ties.")
+out.append("The islands of the new logic keep the spares listed below, besides their ties. The delay "
+           "cells of the hold repair come from other islands, which the island table of the integration "
+           "notes lists with every spare taken.")
 out.append("")
 out.append(table(["Island", "Taken", "Left"], rows))
 out.append("")
