@@ -29,3 +29,18 @@ vienne_ere_eco,setup_slack_ns,0.016463
 vienne_ere_eco,synth_cells,44874
 vienne_ere_eco,timed_endpoints,61925
 vienne_ere_eco,wire_length_um,571014
+vienne_ere_error_seen,bench_beats_per_cycle,1
+vienne_ere_error_seen,bench_bist_cycles,1286
+vienne_ere_error_seen,bench_latency_cycles,5
+vienne_ere_error_seen,cell_area_um2,8266.32
+vienne_ere_error_seen,core_area_um2,21986.3
+vienne_ere_error_seen,die_area_um2,22635.7
+vienne_ere_error_seen,excepted_endpoints,0
+vienne_ere_error_seen,exceptions,8
+vienne_ere_error_seen,hold_slack_ns,0.011281
+vienne_ere_error_seen,period_ns,0.909
+vienne_ere_error_seen,power_mw,202.347
+vienne_ere_error_seen,setup_slack_ns,0.016462
+vienne_ere_error_seen,synth_cells,44935
+vienne_ere_error_seen,timed_endpoints,61934
+vienne_ere_error_seen,wire_length_um,572081
