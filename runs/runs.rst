@@ -500,3 +500,12 @@ so all of them are estimates until sign-off extraction.
      - 0
      - 0 (SIGNOFF PASS (28 checks passed, 6 not applicable))
      - 8,266.3, no cell added, removed, moved or resized
+   * - error_seen_eco
+     - 02f4e4c
+     - ERROR_SEEN in metal on a copy of the signoff_eighth base (26 spare gates, 4 spare flops, 28 spare delay cells for hold), own sign-off: SIGNOFF OPEN after ``--record``, equiv open on its tool row, own scripts pass
+     - +16.5
+     - 0.0
+     - +11.3 at FF
+     - 0
+     - 0 (DRC clean, LVS clean)
+     - 8,266.3, no cell added, removed, moved or resized
