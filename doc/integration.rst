@@ -425,11 +425,12 @@ must hold, or the target fails:
   except the ports of section 2 that carry no timing.
 * The fast model's clock to output is under 80% of the slow one's.
 
-Checked against the views of run `signoff_seventh`, every item passes. The
-netlist, the abstract and both models carry 1,636 signal pins, every pin
-shape lies on its edge and layers, and `VDD` has 18 straps and `VSS` 19 on
-M9. The fast model's largest clock to output is 317.8 ps against 530.0 ps in
-the slow one, and its late insertion delay 183.0 ps against 258.5 ps.
+Checked against the views of the `ERROR_SEEN` ECO's database (run
+`error_seen_eco`), every item passes. The netlist, the abstract and both
+models carry 1,636 signal pins, every pin shape lies on its edge and
+layers, and `VDD` has 18 straps and `VSS` 19 on M9. The fast model's largest
+clock to output is 332.0 ps against 548.9 ps in the slow one, and its late
+insertion delay 224.6 ps against 310.0 ps (rising edge).
 
 
 11. Status of the views
