@@ -436,35 +436,35 @@ insertion delay 224.6 ps against 310.0 ps (rising edge).
 11. Status of the views
 =======================
 
-The block is signed off on run `signoff_eighth` (release 1.2). The sign-off
-command gave SIGNOFF PASS on its final database once its figures were
-recorded again for the spare cells' area, with 27 checks passed and 7 that
-had nothing to judge (lock, frozen, antenna, rebuilt, levels, faults and,
-in the recording run, record), and the project's pending list is empty.
-The lock check had no locked copy of the limits to compare against in the
-clean clone. The floorplan and scan check, the four-state reset
-simulation, the scan shift simulation and the spare check, which `make
-signoff` runs after it, passed as well. The main results are listed below.
+The views of release 1.3 are written from the `ERROR_SEEN` ECO's database,
+the 1.2 base with the register added in metal. The base is signed off on
+run `signoff_eighth` (release 1.2), and run `signoff_ninth` rebuilt it with
+every stage equal. The ECO's own sign-off passes every check but `equiv`,
+which leaves the CRC's XOR terms undecided between the ECO netlist and the
+resynthesis of the patched RTL and stands open on a tool row (run record
+`error_seen_eco`), so release 1.3 is not signed off. `rtl` proves the ECO
+netlist equal to the patched RTL. The floorplan and scan check, the reset
+simulation of the patched RTL, the scan shift simulation, the spare check
+with the list of taken spares and the BIST test on the ECO netlist pass.
+The main results of the ECO's database are listed below.
 
 ======================================  ===================  ==========================
-Item                                    Target               Run `signoff_eighth`
+Item                                    Target               Run `error_seen_eco`
 ======================================  ===================  ==========================
-Setup at SS, `func` and `bist`          met                  +16.5 ps, +16.5 ps
-Hold, every mode, SS to FF              met, 8 ps goal       +8.9 ps at FF
+Setup at SS, `func` and `bist`          13 ps goal           +16.5 ps, +16.5 ps
+Hold, every mode, SS to FF              10 ps goal           +11.3 ps at FF
 Clock slew at TT                        under 60 ps          52.7 ps, no pin over
-Electrical slew at SS                   320 ps               287.2 ps, no pin over
-Port registers from the mean clock      45 ps                41.7 ps at SS
+Electrical slew at SS                   320 ps               287.3 ps, no pin over
+Port registers from the mean clock      45 ps                42.5 ps at SS
 Static drop per rail                    3%                   2.02%
 Detailed route                          no violation         0 violations, 0 opens
 DRC and LVS                             pass                 pass
-Spare cells                             reach 30 um          89 islands, 20.8 um
+Base layers                             frozen               0 cells added, removed, moved or resized
 ======================================  ===================  ==========================
 
-The hold margin is +8.9 ps at FF in every mode, on `scan_in[15]` into the
-first flop of chain 15, against the 8 ps that a chip-level flat timing of
-the eight instances needs. Hold inside a block commonly reads a few ps
-worse when it is timed at the top, so the chip's flat timing must check
-that input.
+The hold margin is +11.3 ps at FF, against the 8 ps that a chip-level flat
+timing of the eight instances needs. Hold inside a block commonly reads a
+few ps worse when it is timed at the top.
 
 The timing and drop results are estimates, because every path through a
 macro and the macros' power rest on typical-only views. The sign-off's DRC
