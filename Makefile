@@ -8,6 +8,7 @@ CONFIG  := signoff/vienne_ere.toml
 
 include flow/flow.mk
 include flow/route.mk
+include flow/spare_stage.mk
 include flow/spare_eco.mk
 include flow/error_seen.mk
 include flow/handoff.mk
@@ -59,32 +60,75 @@ checks: flow-place
 # Continuous integration
 # -----------------------------------------------------------------------------
 ci: bench error-seen-mutants flow-place early checks reset-sim reset-sim-bad reset-sim-error-seen \
-    reset-sim-error-seen-bad
+    reset-sim-error-seen-bad error-seen-netlist
 
 # -----------------------------------------------------------------------------
 # Whole sign-off
 # -----------------------------------------------------------------------------
-# The command's verdict is kept while the own scripts run after it, and each
-# own script runs whatever the others gave. The spare-cell trial and the
-# ERROR_SEEN ECO come last, each on a copy of the base's final database with
-# its own sign-off. SIGNOFF OPEN (exit 0, every miss on the pending list)
-# counts as a finished run here; the README says what is signed off.
-signoff: flow-final
-	mkdir -p build/signoff
-	status=0; \
-	signoff run $(CONFIG) --out build/signoff/vienne_ere || status=1; \
-	$(MAKE) flow-check FLOW_CHECK_DB=$(ROUTE_RESULTS)/6_final.odb FLOW_CHECK_STEM=6_check_floorplan || status=1; \
-	$(MAKE) reset-sim || status=1; \
-	$(MAKE) scan-shift SCAN_DB=$(ROUTE_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) spare-check SPARE_DB=$(ROUTE_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) bist-netlist || status=1; \
-	$(MAKE) eco-nets || status=1; \
-	$(MAKE) eco-nets-bad || status=1; \
-	$(MAKE) spare-eco-signoff || status=1; \
-	$(MAKE) spare-check-used-bad || status=1; \
-	$(MAKE) eco-error-seen-signoff || status=1; \
-	$(MAKE) eco-error-seen-checks || status=1; \
-	$(MAKE) eco-registers || status=1; \
-	$(MAKE) eco-registers-bad || status=1; \
-	$(MAKE) spare-power || status=1; \
-	exit $$status
+# Started as 'make -j4 signoff' in an empty build folder. The base's flow
+# runs first; then its sign-off and release run, one after the other, and its
+# own scripts run side by side with the spare-cell trial and the ERROR_SEEN
+# ECO, each on a copy of the base's final database, and the ECO's sign-off,
+# release run and own scripts side by side once its stage is built. The ECO's stage waits for the trial's
+# (order-only prerequisite), since two detailed routes do not fit in memory
+# together. Each part writes its exit status to build/signoff/status/ and
+# ends with success, so that every part runs whatever the others gave;
+# signoff then fails if any part failed. SIGNOFF OPEN (exit 0, every miss on
+# the pending list) counts as a finished part here; the README says what is
+# signed off.
+SIGNOFF_STATUS := $(PROJECT)/build/signoff/status
+
+# $(call signoff_part,NAME,COMMANDS)
+signoff_part = mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/$(1); \
+               status=0; { $(2); } || status=1; echo $$status > $(SIGNOFF_STATUS)/$(1)
+
+SIGNOFF_PARTS := signoff-base signoff-base-release signoff-base-checks signoff-trial \
+                 signoff-eco signoff-eco-release signoff-eco-checks signoff-power
+
+.PHONY: signoff $(SIGNOFF_PARTS)
+
+signoff-base: flow-final
+	$(call signoff_part,$@,signoff run $(CONFIG) --out build/signoff/vienne_ere)
+
+signoff-base-release: signoff-base
+	$(call signoff_part,$@,signoff run $(CONFIG) --release --out build/signoff/vienne_ere_release)
+
+signoff-base-checks: flow-final
+	$(call signoff_part,$@,status=0; \
+	  $(MAKE) flow-check FLOW_CHECK_DB=$(ROUTE_RESULTS)/6_final.odb FLOW_CHECK_STEM=6_check_floorplan || status=1; \
+	  $(MAKE) reset-sim || status=1; \
+	  $(MAKE) scan-shift SCAN_DB=$(ROUTE_RESULTS)/6_final.odb || status=1; \
+	  $(MAKE) spare-check SPARE_DB=$(ROUTE_RESULTS)/6_final.odb || status=1; \
+	  $(MAKE) bist-netlist || status=1; \
+	  $(MAKE) eco-nets || status=1; \
+	  $(MAKE) eco-nets-bad || status=1; \
+	  exit $$status)
+
+signoff-trial: $(ROUTE_STAMPS)/spare-eco-$(SPARE_ECO_HASH)
+	$(call signoff_part,$@,status=0; \
+	  $(MAKE) spare-eco-signoff || status=1; \
+	  $(MAKE) spare-check-used-bad || status=1; \
+	  exit $$status)
+
+signoff-eco: $(ROUTE_STAMPS)/error-seen-$(ERROR_SEEN_HASH) error-seen-netlist error-seen-copy
+	$(call signoff_part,$@,$(MAKE) eco-error-seen-signoff)
+
+signoff-eco-release: $(ROUTE_STAMPS)/error-seen-$(ERROR_SEEN_HASH) error-seen-netlist error-seen-copy
+	$(call signoff_part,$@,signoff run signoff/vienne_ere_error_seen.toml --release \
+	  --out build/signoff/vienne_ere_error_seen_release)
+
+signoff-eco-checks: $(ROUTE_STAMPS)/error-seen-$(ERROR_SEEN_HASH) error-seen-copy
+	$(call signoff_part,$@,status=0; \
+	  $(MAKE) eco-error-seen-checks || status=1; \
+	  $(MAKE) handoff || status=1; \
+	  exit $$status)
+
+signoff-power: signoff-base signoff-eco
+	$(call signoff_part,$@,$(MAKE) spare-power)
+
+signoff: $(SIGNOFF_PARTS)
+	@failed=0; for part in $(SIGNOFF_PARTS); do \
+	  status=$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null || echo missing); \
+	  echo "signoff part $$part: $$([ "$$status" = 0 ] && echo passed || echo "failed ($$status)")"; \
+	  [ "$$status" = 0 ] || failed=1; \
+	done; exit $$failed

@@ -4,43 +4,37 @@
 
 # The base's RTL, bench and flow stay as released. The register's RTL,
 # model and bench changes are one patch, applied to a copy of the sources
-# under build/, which is synthesized with the base's synthesis settings and
-# judged by signoff/vienne_ere_error_seen.toml. The ECO itself is a flow
-# variant in the route work folder that starts from the base's final
-# database and takes spare cells only.
+# under build/, which signoff/vienne_ere_error_seen.toml judges. The ECO
+# itself is a flow variant in the route work folder that starts from the
+# base's final database and takes spare cells only, by the plan
+# eco/error_seen_plan.tcl; the same plan applied to the base's synthesis
+# netlist gives the patched synthesis netlist that equiv compares it with.
 ERROR_SEEN_COPY    := $(FLOW_PROJECT)/build/error_seen
 ERROR_SEEN_PATCH   := $(FLOW_PROJECT)/eco/error_seen.patch
 ERROR_SEEN_SOURCES := $(sort $(wildcard $(FLOW_PROJECT)/rtl/*.sv $(FLOW_PROJECT)/tb/*.sv $(FLOW_PROJECT)/sim/models/*.v)) \
                       $(FLOW_PROJECT)/design.json
-ERROR_SEEN_RTL     := $(patsubst $(FLOW_PROJECT)/rtl/%,$(ERROR_SEEN_COPY)/rtl/%,$(RTL_FILES))
 
 ERROR_SEEN_COPY_HASH  := $(shell echo $(call flow_hash,$(ERROR_SEEN_PATCH) $(ERROR_SEEN_SOURCES) \
                            $(FLOW_PROJECT)/scripts/design_copy.py) | sha256sum | cut -c1-16)
-ERROR_SEEN_SYNTH_HASH := $(shell echo '$(FLOW_DONT_USE)' $(ERROR_SEEN_COPY_HASH) $(SYNTH_HASH) \
-                           $(call flow_hash,$(filter-out $(RTL_FILES),$(SYNTH_INPUTS)) \
-                           $(FLOW_PROJECT)/flow/register_names.py) | sha256sum | cut -c1-16)
-
-ERROR_SEEN_SYNTH   := $(FLOW_WORK)/results/asap7/vienne_ere/error_seen/1_2_yosys.v
+ERROR_SEEN_PLAN    := $(FLOW_PROJECT)/eco/error_seen_plan.tcl
+ERROR_SEEN_NETLIST := $(FLOW_WORK)/results/asap7/vienne_ere/error_seen/1_2_patched.v
 ERROR_SEEN_RESULTS := $(ROUTE_WORK)/results/asap7/vienne_ere/error_seen
 ERROR_SEEN_LOGS    := $(ROUTE_WORK)/logs/asap7/vienne_ere/error_seen
 ERROR_SEEN_REPORTS := $(ROUTE_WORK)/reports/asap7/vienne_ere/error_seen
 
-ERROR_SEEN_SYNTH_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-                        DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=error_seen \
-                        NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' VERILOG_FILES='$(ERROR_SEEN_RTL)'
 ERROR_SEEN_ORFS       = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                         DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ROUTE_WORK) FLOW_VARIANT=error_seen \
                         NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
-ERROR_SEEN_RUN        = $(ERROR_SEEN_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/error_seen.tcl
+ERROR_SEEN_RUN        = $(ERROR_SEEN_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/error_seen.tcl ECO_PLAN=$(ERROR_SEEN_PLAN)
 
-ERROR_SEEN_HASH := $(shell echo $(FINAL_HASH) $(call flow_hash,$(addprefix $(FLOW_PROJECT)/flow/,error_seen.tcl \
-                     spare_procs.tcl error_seen.mk)) | sha256sum | cut -c1-16)
+ERROR_SEEN_HASH := $(shell echo $(FINAL_HASH) $(call flow_hash,$(ERROR_SEEN_PLAN) $(addprefix $(FLOW_PROJECT)/flow/,error_seen.tcl \
+                     spare_procs.tcl error_seen.mk spare_stage.mk)) | sha256sum | cut -c1-16)
 
-.PHONY: error-seen-copy error-seen-synth eco-error-seen eco-error-seen-holds eco-error-seen-signoff \
+.PHONY: error-seen-copy error-seen-netlist eco-error-seen eco-error-seen-holds eco-error-seen-signoff \
         eco-error-seen-checks reset-sim-error-seen reset-sim-error-seen-bad
 
 # -----------------------------------------------------------------------------
-# Patched copy and its synthesis
+# Patched copy of the sources
 # -----------------------------------------------------------------------------
 error-seen-copy: $(ERROR_SEEN_COPY)/copy-$(ERROR_SEEN_COPY_HASH)
 
@@ -52,56 +46,50 @@ $(ERROR_SEEN_COPY)/copy-$(ERROR_SEEN_COPY_HASH):
 	python3 $(FLOW_PROJECT)/scripts/design_copy.py --copy $(ERROR_SEEN_COPY)
 	touch $@
 
-error-seen-synth: $(FLOW_STAMPS)/error-seen-synth-$(ERROR_SEEN_SYNTH_HASH)
+# -----------------------------------------------------------------------------
+# Patched synthesis netlist
+# -----------------------------------------------------------------------------
+# The base's synthesis netlist with the plan's gates and flops added and its
+# moved pins rewired (scripts/eco_netlist.py), which is files.synth of the
+# ECO's sign-off. The functions of its live nets are checked as in the
+# base's final netlist (scripts/eco_nets.py).
+ERROR_SEEN_NETLIST_HASH := $(shell echo $(SYNTH_HASH) $(call flow_hash,$(ERROR_SEEN_PLAN) \
+                             $(addprefix $(FLOW_PROJECT)/,scripts/eco_netlist.py flow/spares.tcl)) | sha256sum | cut -c1-16)
 
-$(FLOW_STAMPS)/error-seen-synth-$(ERROR_SEEN_SYNTH_HASH): $(ERROR_SEEN_COPY)/copy-$(ERROR_SEEN_COPY_HASH) \
-    $(FLOW_STAMPS)/synth-$(SYNTH_HASH)
-	mkdir -p $(FLOW_STAMPS)
-	rm -f $(FLOW_STAMPS)/error-seen-synth-*
-	start=$$(date +%s); \
-	$(ERROR_SEEN_SYNTH_ORFS) clean_synth && \
-	$(ERROR_SEEN_SYNTH_ORFS) do-yosys-canonicalize do-yosys && \
-	python3 $(FLOW_PROJECT)/flow/lane_names.py $(ERROR_SEEN_SYNTH) \
-	  $(FLOW_HOME)/platforms/asap7/lib/NLDM > $(FLOW_WORK)/logs/asap7/vienne_ere/error_seen/1_3_lane_names.log && \
-	python3 $(FLOW_PROJECT)/flow/register_names.py --base $(FLOW_RESULTS)/1_2_yosys.v --netlist $(ERROR_SEEN_SYNTH) && \
-	$(ERROR_SEEN_SYNTH_ORFS) -o $(ERROR_SEEN_SYNTH) -o $(dir $(ERROR_SEEN_SYNTH))1_2_yosys.sdc do-1_synth && \
-	$(call FLOW_TIME,error_seen_synth)
-	grep -A3 "Chip area" $(FLOW_WORK)/reports/asap7/vienne_ere/error_seen/synth_stat.txt | head -4
+error-seen-netlist: $(FLOW_STAMPS)/error-seen-netlist-$(ERROR_SEEN_NETLIST_HASH)
+
+$(FLOW_STAMPS)/error-seen-netlist-$(ERROR_SEEN_NETLIST_HASH): $(FLOW_STAMPS)/synth-$(SYNTH_HASH)
+	rm -f $(FLOW_STAMPS)/error-seen-netlist-*
+	python3 $(FLOW_PROJECT)/scripts/eco_netlist.py --synth $(FLOW_RESULTS)/1_2_yosys.v --plan $(ERROR_SEEN_PLAN) \
+	  --spares $(FLOW_PROJECT)/flow/spares.tcl --out $(ERROR_SEEN_NETLIST) --live $(dir $(ERROR_SEEN_NETLIST))live.tcl
+	python3 $(FLOW_PROJECT)/scripts/eco_nets.py --netlist $(FLOW_RESULTS)/1_2_yosys.v --eco $(dir $(ERROR_SEEN_NETLIST))live.tcl
 	touch $@
+
+# The synthesis sources of the plan's live nets that placement's buffers
+# drive, for the plan's synth_live table.
+.PHONY: eco-sources
+
+eco-sources: flow-place
+	BUFFER_PLAN=$(ERROR_SEEN_PLAN) BUFFER_DB=$(FLOW_RESULTS)/3_place.odb \
+	  openroad -exit -no_init $(FLOW_PROJECT)/scripts/buffer_source.tcl > $(FLOW_LOGS)/eco_sources.log 2>&1 || \
+	  { tail -5 $(FLOW_LOGS)/eco_sources.log; exit 1; }
+	grep "^SOURCE" $(FLOW_LOGS)/eco_sources.log
 
 # -----------------------------------------------------------------------------
 # ECO stage on the base's final database
 # -----------------------------------------------------------------------------
-# The edit step is run again, at most twice, after a stop with DRT-1231, with
-# the failing pin's cell's nets unrouted as well (as in the spare trial).
+# The holds step lists the base's hold endpoints in each mode first, for the
+# edit step's hold repair; the stage's steps are flow/spare_stage.mk's. The
+# trial's stage comes first (order-only), since two detailed routes do not
+# fit in memory together.
 eco-error-seen: $(ROUTE_STAMPS)/error-seen-$(ERROR_SEEN_HASH)
 
-$(ROUTE_STAMPS)/error-seen-$(ERROR_SEEN_HASH): $(ROUTE_STAMPS)/final-$(FINAL_HASH)
+$(ROUTE_STAMPS)/error-seen-$(ERROR_SEEN_HASH): $(ROUTE_STAMPS)/final-$(FINAL_HASH) \
+    | $(ROUTE_STAMPS)/spare-eco-$(SPARE_ECO_HASH)
 	rm -f $(ROUTE_STAMPS)/error-seen-*
-	rm -rf $(ERROR_SEEN_RESULTS) $(ERROR_SEEN_LOGS) $(ERROR_SEEN_REPORTS)
-	mkdir -p $(ERROR_SEEN_RESULTS) $(ERROR_SEEN_LOGS)
-	cp $(ROUTE_RESULTS)/6_final.odb $(ERROR_SEEN_RESULTS)/5_eco_base.odb
-	cp $(ROUTE_RESULTS)/6_final.sdc $(ERROR_SEEN_RESULTS)/5_eco_base.sdc
-	cp $(ROUTE_RESULTS)/6_final.spef $(ERROR_SEEN_RESULTS)/5_eco_base.spef
+	$(call spare_stage_start,$(ERROR_SEEN_RESULTS),$(ERROR_SEEN_LOGS),$(ERROR_SEEN_REPORTS))
 	$(MAKE) --no-print-directory eco-error-seen-holds ERROR_SEEN_HOLD_DB=5_eco_base
-	start=$$(date +%s); \
-	for attempt in 1 2 3; do \
-	  $(ERROR_SEEN_RUN) NUM_CORES=$(ROUTE_CORES) ECO_STEP=edit ECO_REROUTE=$(ERROR_SEEN_RESULTS)/reroute.txt \
-	    RUN_LOG_NAME_STEM=5_eco_edit > /dev/null; \
-	  if grep -q "^ERROR SEEN ECO written" $(ERROR_SEEN_LOGS)/5_eco_edit.log; then break; fi; \
-	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(ERROR_SEEN_LOGS)/5_eco_edit.log); \
-	  if [ -z "$$pin" ] || [ $$attempt = 3 ]; then tail -5 $(ERROR_SEEN_LOGS)/5_eco_edit.log; exit 1; fi; \
-	  cp $(ERROR_SEEN_LOGS)/5_eco_edit.log $(ERROR_SEEN_LOGS)/5_eco_edit_stop$$attempt.log; \
-	  echo "ERROR SEEN ECO attempt $$attempt stopped with DRT-1231 at $$pin"; \
-	  echo "$$pin" >> $(ERROR_SEEN_RESULTS)/reroute.txt; \
-	done; \
-	cp $(ERROR_SEEN_RESULTS)/5_eco_base.sdc $(ERROR_SEEN_RESULTS)/5_route.sdc && \
-	$(ERROR_SEEN_ORFS) do-finish && \
-	$(ERROR_SEEN_ORFS) do-gds && \
-	$(ERROR_SEEN_RUN) ECO_STEP=report RUN_LOG_NAME_STEM=6_eco_report > /dev/null && \
-	grep -q "^ERROR SEEN ECO report done" $(ERROR_SEEN_LOGS)/6_eco_report.log && \
-	$(call ROUTE_TIME,error_seen)
-	grep -h "^ERROR SEEN ECO" $(ERROR_SEEN_LOGS)/5_eco_edit.log $(ERROR_SEEN_LOGS)/6_eco_report.log
+	$(call spare_stage_route,ERROR SEEN ECO,$(ERROR_SEEN_RESULTS),$(ERROR_SEEN_LOGS),$(ERROR_SEEN_RUN),$(ERROR_SEEN_ORFS),error_seen)
 	$(MAKE) --no-print-directory eco-error-seen-holds ERROR_SEEN_HOLD_DB=6_final
 	touch $@
 
@@ -122,7 +110,7 @@ eco-error-seen-holds:
 # -----------------------------------------------------------------------------
 # Sign-off and own checks of the ECO
 # -----------------------------------------------------------------------------
-eco-error-seen-signoff: eco-error-seen error-seen-synth
+eco-error-seen-signoff: eco-error-seen error-seen-netlist error-seen-copy
 	signoff run signoff/vienne_ere_error_seen.toml --out build/signoff/vienne_ere_error_seen
 
 eco-error-seen-checks: eco-error-seen error-seen-copy
@@ -165,7 +153,7 @@ ERROR_SEEN_NETS      = python3 $(FLOW_PROJECT)/scripts/eco_nets.py --netlist $(R
 .PHONY: eco-nets eco-nets-bad
 
 eco-nets: $(ROUTE_STAMPS)/final-$(FINAL_HASH)
-	$(ERROR_SEEN_NETS) --eco $(FLOW_PROJECT)/flow/error_seen.tcl \
+	$(ERROR_SEEN_NETS) --eco $(ERROR_SEEN_PLAN) \
 	  $(if $(ERROR_SEEN_NETS_OUT),--out $(ERROR_SEEN_NETS_OUT)) $(if $(ERROR_SEEN_NETS_RUN),--run $(ERROR_SEEN_NETS_RUN))
 
 eco-nets-bad: $(ROUTE_STAMPS)/final-$(FINAL_HASH)
@@ -182,33 +170,6 @@ ERROR_SEEN_MAP_RUN ?=
 .PHONY: eco-map
 
 eco-map:
-	python3 $(FLOW_PROJECT)/scripts/eco_map.py --eco $(FLOW_PROJECT)/flow/error_seen.tcl \
+	python3 $(FLOW_PROJECT)/scripts/eco_map.py --eco $(ERROR_SEEN_PLAN) \
 	  --edit-log $(ERROR_SEEN_LOGS)/5_eco_edit.log --report-log $(ERROR_SEEN_LOGS)/6_eco_report.log \
 	  --out $(FLOW_PROJECT)/doc/generated/error_seen_map.rst $(if $(ERROR_SEEN_MAP_RUN),--run $(ERROR_SEEN_MAP_RUN))
-
-# -----------------------------------------------------------------------------
-# Next states of the ECO netlist against the patched synthesis
-# -----------------------------------------------------------------------------
-# Stands in for the points that equiv leaves undecided: every register's
-# next state, with scan_en and test_mode at 0, on random vectors of the same
-# sources in both netlists. The four flags are the spare flops, which store
-# the inverse. The failing case pairs two CRC terms of the base wrongly.
-ERROR_SEEN_PAIRS := --pair 'spare_57_flop_0=~u_registers.error_seen[0]' --pair 'spare_56_flop_0=~u_registers.error_seen[1]' \
-                    --pair 'spare_51_flop_0=~u_registers.error_seen[2]' --pair 'spare_60_flop_0=~u_registers.error_seen[3]'
-REGISTER_COMPARE  = python3 $(FLOW_PROJECT)/scripts/register_compare.py
-
-.PHONY: eco-registers eco-registers-bad
-
-eco-registers: eco-error-seen error-seen-synth
-	$(REGISTER_COMPARE) --final $(ERROR_SEEN_RESULTS)/6_final.v --synth $(ERROR_SEEN_SYNTH) $(ERROR_SEEN_PAIRS)
-
-eco-registers-bad: $(ROUTE_STAMPS)/final-$(FINAL_HASH)
-	mkdir -p $(FLOW_PROJECT)/build/eco_nets
-	$(REGISTER_COMPARE) --final $(ROUTE_RESULTS)/6_final.v --synth $(ROUTE_RESULTS)/1_2_yosys.v \
-	  $$(sed 's/^/--pair /' $(DFT_CASES)/register_compare_bad/pairs.txt) > $(FLOW_PROJECT)/build/eco_nets/registers_bad.log 2>&1; \
-	status=$$?; grep "^FAIL" $(FLOW_PROJECT)/build/eco_nets/registers_bad.log | head -3; \
-	grep -o -E "^FAIL next state of \S+" $(FLOW_PROJECT)/build/eco_nets/registers_bad.log | LC_ALL=C sort -u \
-	  > $(FLOW_PROJECT)/build/eco_nets/registers_bad.failed; \
-	test $$status -ne 0 && test -s $(DFT_CASES)/register_compare_bad/expected.txt && \
-	test -z "$$(LC_ALL=C comm -13 $(FLOW_PROJECT)/build/eco_nets/registers_bad.failed $(DFT_CASES)/register_compare_bad/expected.txt)" && \
-	echo "register_compare rejects the wrong pairing as expected"

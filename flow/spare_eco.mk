@@ -13,39 +13,18 @@ SPARE_ECO_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                      NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 SPARE_ECO_RUN      = $(SPARE_ECO_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/spare_eco.tcl
 
-SPARE_ECO_HASH := $(shell echo $(FINAL_HASH) $(call flow_hash,$(addprefix $(FLOW_PROJECT)/flow/,spare_eco.tcl spare_procs.tcl spare_eco.mk)) | sha256sum | cut -c1-16)
+SPARE_ECO_HASH := $(shell echo $(FINAL_HASH) $(call flow_hash,$(addprefix $(FLOW_PROJECT)/flow/,spare_eco.tcl spare_procs.tcl \
+                    spare_eco.mk spare_stage.mk)) | sha256sum | cut -c1-16)
 
 .PHONY: spare-eco spare-eco-signoff
 
 spare-eco: $(ROUTE_STAMPS)/spare-eco-$(SPARE_ECO_HASH)
 
-# The edit step is run again, at most twice, after a stop with DRT-1231, with
-# the failing pin's cell's nets unrouted as well (as in the eco stage).
+# The stage's steps are flow/spare_stage.mk's.
 $(ROUTE_STAMPS)/spare-eco-$(SPARE_ECO_HASH): $(ROUTE_STAMPS)/final-$(FINAL_HASH)
 	rm -f $(ROUTE_STAMPS)/spare-eco-*
-	rm -rf $(SPARE_ECO_RESULTS) $(SPARE_ECO_LOGS) $(ROUTE_WORK)/reports/asap7/vienne_ere/spare_eco
-	mkdir -p $(SPARE_ECO_RESULTS) $(SPARE_ECO_LOGS)
-	cp $(ROUTE_RESULTS)/6_final.odb $(SPARE_ECO_RESULTS)/5_eco_base.odb
-	cp $(ROUTE_RESULTS)/6_final.sdc $(SPARE_ECO_RESULTS)/5_eco_base.sdc
-	cp $(ROUTE_RESULTS)/6_final.spef $(SPARE_ECO_RESULTS)/5_eco_base.spef
-	start=$$(date +%s); \
-	for attempt in 1 2 3; do \
-	  $(SPARE_ECO_RUN) NUM_CORES=$(ROUTE_CORES) ECO_STEP=edit ECO_REROUTE=$(SPARE_ECO_RESULTS)/reroute.txt \
-	    RUN_LOG_NAME_STEM=5_eco_edit > /dev/null; \
-	  if grep -q "^SPARE ECO written" $(SPARE_ECO_LOGS)/5_eco_edit.log; then break; fi; \
-	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(SPARE_ECO_LOGS)/5_eco_edit.log); \
-	  if [ -z "$$pin" ] || [ $$attempt = 3 ]; then tail -5 $(SPARE_ECO_LOGS)/5_eco_edit.log; exit 1; fi; \
-	  cp $(SPARE_ECO_LOGS)/5_eco_edit.log $(SPARE_ECO_LOGS)/5_eco_edit_stop$$attempt.log; \
-	  echo "SPARE ECO attempt $$attempt stopped with DRT-1231 at $$pin"; \
-	  echo "$$pin" >> $(SPARE_ECO_RESULTS)/reroute.txt; \
-	done; \
-	cp $(SPARE_ECO_RESULTS)/5_eco_base.sdc $(SPARE_ECO_RESULTS)/5_route.sdc && \
-	$(SPARE_ECO_ORFS) do-finish && \
-	$(SPARE_ECO_ORFS) do-gds && \
-	$(SPARE_ECO_RUN) ECO_STEP=report RUN_LOG_NAME_STEM=6_eco_report > /dev/null && \
-	grep -q "^SPARE ECO report done" $(SPARE_ECO_LOGS)/6_eco_report.log && \
-	$(call ROUTE_TIME,spare_eco)
-	grep -h "^SPARE ECO" $(SPARE_ECO_LOGS)/5_eco_edit.log $(SPARE_ECO_LOGS)/6_eco_report.log
+	$(call spare_stage_start,$(SPARE_ECO_RESULTS),$(SPARE_ECO_LOGS),$(ROUTE_WORK)/reports/asap7/vienne_ere/spare_eco)
+	$(call spare_stage_route,SPARE ECO,$(SPARE_ECO_RESULTS),$(SPARE_ECO_LOGS),$(SPARE_ECO_RUN),$(SPARE_ECO_ORFS),spare_eco)
 	touch $@
 
 # The trial's own sign-off, in a folder of its own.

@@ -2,32 +2,12 @@
 # spare_eco.tcl: metal-only change through the spare islands
 # =============================================================================
 
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(HOOKS_DIR)/clusters.tcl
-source $::env(HOOKS_DIR)/route_args.tcl
-
-set step $::env(ECO_STEP)
-if {$step eq "edit"} {
-    load_design 5_eco_base.odb 5_eco_base.sdc
-    set spef $::env(RESULTS_DIR)/5_eco_base.spef
-} elseif {$step eq "report"} {
-    load_design 6_final.odb 6_final.sdc
-    set spef $::env(RESULTS_DIR)/6_final.spef
-} else {
-    error "ECO_STEP is $step, not edit or report"
-}
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-}
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set edits_file $::env(RESULTS_DIR)/spare_eco_edits.txt
-
+# ECO_STEP edit or report (flow/spare_eco.mk); flow/spare_procs.tcl loads
+# the step's database.
 set spare_tag  "SPARE ECO"
 set spare_stem spare_eco
 source $::env(HOOKS_DIR)/spare_procs.tcl
+set edits_file $::env(RESULTS_DIR)/spare_eco_edits.txt
 
 # -----------------------------------------------------------------------------
 # Report on the routed and extracted result

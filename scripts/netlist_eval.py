@@ -32,6 +32,19 @@ def kind(cell):
     return re.sub(r"_ASAP7_75t_\w+$", "", cell)
 
 
+def instances(text):
+    """Each cell of a flat netlist's text: its cell, its name and its pins'
+    nets (escaped names without the backslash), and the span of its
+    connection list in the text."""
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        cell, name, body = match.groups()
+        if cell in ("module", "input", "output", "wire"):
+            continue
+        pins = {pin.group(1): pin.group(2).strip().lstrip("\\")
+                for pin in re.finditer(r"\.(\w+)\((\\\S+ |[^()]*?)\)", body)}
+        yield cell, name.lstrip("\\"), pins, match.span(3)
+
+
 class Netlist:
     """Cells of a flat netlist. Every register output, port and macro output
     is a source, drawn at random unless set; the gates are evaluated over
@@ -50,13 +63,7 @@ class Netlist:
             text = open(path).read()
         except OSError as error:
             sys.exit(f"netlist_eval: {error}")
-        for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
-            cell, name, body = match.groups()
-            if cell in ("module", "input", "output", "wire"):
-                continue
-            name = name.lstrip("\\")
-            pins = {pin.group(1): pin.group(2).strip().lstrip("\\")
-                    for pin in re.finditer(r"\.(\w+)\((\\\S+ |[^()]*?)\)", body)}
+        for cell, name, pins, _ in instances(text):
             base = kind(cell)
             outputs = functions.get(base, {})
             for pin, net in pins.items():

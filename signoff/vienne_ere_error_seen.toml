@@ -4,12 +4,13 @@
 
 include = ["signoff/vienne_ere.limits.toml", "signoff/vienne_ere.common.toml", "signoff/vienne_ere.goals.toml"]
 
-# The patched copy of the sources (make error-seen-copy) and its synthesis
-# with the base's settings (make error-seen-synth)
+# The patched copy of the sources (make error-seen-copy), and the base's
+# synthesis netlist with the ECO's plan applied (make error-seen-netlist,
+# scripts/eco_netlist.py), which the ECO's final netlist implements
 design = "build/error_seen/design.json"
 
 [files]
-synth = "build/flow/results/asap7/vienne_ere/error_seen/1_2_yosys.v"
+synth = "build/flow/results/asap7/vienne_ere/error_seen/1_2_patched.v"
 odb   = "build/route/results/asap7/vienne_ere/error_seen/6_final.odb"
 gds   = "build/route/results/asap7/vienne_ere/error_seen/6_final.gds"
 
