@@ -1181,11 +1181,16 @@ section 10.4) to the 1.2 base by a metal-only change through the spares.
 The base's RTL, bench and flow stay as released, so `make signoff` builds
 the 1.2 base exactly. The RTL, reference model and bench changes are one
 patch (`eco/error_seen.patch`), which make applies to a copy of the sources
-under `build/error_seen`. The copy is synthesized with the base's synthesis
-settings, and its netlist is the reference that the ECO netlist must equal.
-The ECO is the flow variant `error_seen` (`flow/error_seen.tcl`, make target
-`eco-error-seen`), which starts from the base's final database and uses the
-procedures of the 1.2 trial (`flow/spare_procs.tcl`).
+under `build/error_seen`; the copy is the design that the ECO's sign-off
+simulates and that `rtl` compares the ECO netlist with. The change itself is
+a plan (`eco/error_seen_plan.tcl`): the base nets that it reads, the spare
+that each new gate and register takes, and the base pins that it moves. The
+ECO is the flow variant `error_seen` (`flow/error_seen.tcl`, make target
+`eco-error-seen`), which starts from the base's final database and applies
+the plan through the procedures that it shares with the 1.2 trial
+(`flow/spare_procs.tcl`). The same plan applied to the base's synthesis
+netlist gives the patched synthesis netlist (section 14.5.5), the
+reference that `equiv` proves the ECO netlist equal to.
 
 14.5.1 Logic
 ~~~~~~~~~~~~
@@ -1205,11 +1210,13 @@ returns the flags in bits 3:0. The word address 0x01A lies in the counter
 page (bits 9:4 equal 1) at an index above the last counter, where the base
 reads 0, so the read value is the base's value ORed with the flags.
 
-Synthesized with the base's script, the patched RTL gives 4,133 cells in
-the register block against the base's 4,108, four of them the new
-registers `error_seen[3:0]`. The rest of the netlist differs by 34 cells of
-restructuring and holds the same registers. The change needs four
-registers and 26 gates of the island kinds, listed in section 14.5.3.
+A synthesis of the whole patched RTL with the base's script (run
+`error_seen_eco`) gave 4,133 cells in the register block against the base's
+4,108, four of them the new registers `error_seen[3:0]`, and restructured
+34 cells elsewhere, the CRC's wide XOR trees among them. A metal-only change
+keeps the base's cells, so that netlist is not what the ECO implements, and
+the build no longer makes it. The change needs four registers and 26 gates
+of the island kinds, listed in section 14.5.3.
 
 14.5.2 Live nets
 ~~~~~~~~~~~~~~~~
@@ -1263,4 +1270,28 @@ and 5 in `shift` were under +12 ps at FF (8.2 ps at worst, on `scan_in[15]`
 into the first flop of chain 15), and all 28 took a delay cell. After the
 change no endpoint is under +10 ps in any mode (11.3 ps at worst, run
 `error_seen_eco`).
+
+14.5.5 Patched synthesis netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+`scripts/eco_netlist.py` (make target `error-seen-netlist`) writes the
+patched synthesis netlist under `build/` from the base's synthesis netlist
+and the plan, as an ECO tool writes a patched netlist, and never reads the
+ECO's database, so that `equiv` compares two netlists made apart. Each gate
+of the plan becomes a cell of its spare's master (section 14.1) under the
+spare's name, with the island's ties as constants; each flag becomes a
+`DFFHQNx1` under its spare flop's name, clocked from `clk`, with the same D
+and the same inverted value as in the ECO; and the read data registers' D
+pins take the read gates' nets. A name therefore means the same cell in both
+netlists. Live nets keep their names where the synthesis netlist has the
+same net and driver. Ten of them are nets of buffers that placement added
+(section 14.5.2); for those, the plan's `synth_live` table names the
+synthesis cell and pin that the buffers repeat, which make target
+`eco-sources` finds by following the buffers back in the placed database.
+The make target then checks every live net of the patched netlist against
+its function with `scripts/eco_nets.py`, as in the final netlist; continuous
+integration runs it. The ECO's netlist differs from it only by the flow's
+own changes, which the base's `equiv` proves: scan, the clock tree,
+buffers and sizes, the spare cells left free, and the delay cells of the
+hold repair.
 

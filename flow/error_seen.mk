@@ -22,7 +22,7 @@ ERROR_SEEN_RESULTS := $(ROUTE_WORK)/results/asap7/vienne_ere/error_seen
 ERROR_SEEN_LOGS    := $(ROUTE_WORK)/logs/asap7/vienne_ere/error_seen
 ERROR_SEEN_REPORTS := $(ROUTE_WORK)/reports/asap7/vienne_ere/error_seen
 
-ERROR_SEEN_ORFS       = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ERROR_SEEN_ORFS       = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
                         DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ROUTE_WORK) FLOW_VARIANT=error_seen \
                         NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 ERROR_SEEN_RUN        = $(ERROR_SEEN_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/error_seen.tcl ECO_PLAN=$(ERROR_SEEN_PLAN)

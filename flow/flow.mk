@@ -18,7 +18,9 @@ FLOW_CORES    := 7
 RTL_FILES ?= $(FLOW_PROJECT)/rtl/ere_pkg.sv \
              $(filter-out %/ere_pkg.sv,$(sort $(wildcard $(FLOW_PROJECT)/rtl/*.sv)))
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# Each call of the flow's makefile runs its goals in order (-j1), also under
+# 'make -j signoff', whose jobs would otherwise start them side by side.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
        NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' VERILOG_FILES='$(RTL_FILES)'
 

@@ -9,7 +9,7 @@ ROUTE_STAMPS  := $(ROUTE_WORK)/stamps
 
 # The stage reports are left out until the final one: each costs about three
 # minutes here, and the hooks print the slack and clock figures themselves.
-ROUTE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ROUTE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
              DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ROUTE_WORK) FLOW_VARIANT=base \
              NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 

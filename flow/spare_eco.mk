@@ -8,7 +8,7 @@
 # base's final database as its frozen start.
 SPARE_ECO_RESULTS := $(ROUTE_WORK)/results/asap7/vienne_ere/spare_eco
 SPARE_ECO_LOGS    := $(ROUTE_WORK)/logs/asap7/vienne_ere/spare_eco
-SPARE_ECO_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+SPARE_ECO_ORFS     = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
                      DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ROUTE_WORK) FLOW_VARIANT=spare_eco \
                      NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 SPARE_ECO_RUN      = $(SPARE_ECO_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/spare_eco.tcl

@@ -116,3 +116,24 @@ correlation:
 	  > $(CORR_WORK)/estimate.log 2>&1 || { tail -5 $(CORR_WORK)/*.log; exit 1; }
 	grep -q "^CORR routed done" $(CORR_WORK)/routed.log && grep -q "^CORR estimate done" $(CORR_WORK)/estimate.log
 	grep -h "^CORR" $(CORR_WORK)/routed.log $(CORR_WORK)/estimate.log
+
+# -----------------------------------------------------------------------------
+# Layout picture
+# -----------------------------------------------------------------------------
+# The README's picture of a final database, with the spares that an ECO took
+# (PICTURE_USED, its spare_used.txt) drawn apart from the free ones.
+PICTURE_DB   ?= $(DOCS_PROJECT)/build/route/results/asap7/vienne_ere/error_seen/6_final.odb
+PICTURE_USED ?= $(dir $(PICTURE_DB))spare_used.txt
+PICTURE_PNG  ?= $(DOCS_PROJECT)/build/picture/layout.png
+
+.PHONY: picture
+
+picture:
+	mkdir -p $(DOCS_PROJECT)/build/picture
+	ODB=$(PICTURE_DB) BOXES=$(DOCS_PROJECT)/build/picture/boxes.txt SPARE_USED=$(PICTURE_USED) \
+	  openroad -exit -no_init $(DOCS_PROJECT)/scripts/layout_dump.tcl > $(DOCS_PROJECT)/build/picture/dump.log 2>&1 || \
+	  { tail -5 $(DOCS_PROJECT)/build/picture/dump.log; exit 1; }
+	$(PYTHON_EXE) -c "import sys; sys.argv = ['layout_picture']; \
+	  boxes = '$(DOCS_PROJECT)/build/picture/boxes.txt'; png = '$(PICTURE_PNG)'; \
+	  exec(open('$(DOCS_PROJECT)/scripts/layout_picture.py').read())"
+	ls -l $(PICTURE_PNG)

@@ -1,9 +1,24 @@
 # =============================================================================
 # layout_dump.tcl: instance boxes by unit, for the layout picture
 # =============================================================================
-# openroad -exit -no_init scripts/layout_dump.tcl, with ODB and BOXES set
+# openroad -exit -no_init scripts/layout_dump.tcl, with ODB and BOXES set, and
+# SPARE_USED optionally naming an ECO's list of the spares that it took
+# (spare_used.txt: a spare and its role a line), drawn apart from the free ones
 
 read_db $::env(ODB)
+set used {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  set handle [open $::env(SPARE_USED)]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(spare_\S+)\s} $line -> name]} {
+      dict set used $name 1
+    }
+  }
+  close $handle
+  if {[dict size $used] == 0} {
+    error "no spare in $::env(SPARE_USED)"
+  }
+}
 set block [ord::get_db_block]
 set scale [[ord::get_db_tech] getDbUnitsPerMicron]
 set out [open $::env(BOXES) w]
@@ -36,7 +51,9 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   set unit top
-  if {[string match spare_* $name]} {
+  if {[dict exists $used $name]} {
+    set kind spare_used
+  } elseif {[string match spare_* $name]} {
     set kind spare
   } elseif {[regexp {^(u_context\.lane\d)\.} $name -> prefix]} {
     set unit $prefix

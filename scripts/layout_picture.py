@@ -1,7 +1,7 @@
 # =============================================================================
 # layout_picture.py: placement picture coloured by unit
 # =============================================================================
-# klayout -zz -r scripts/layout_picture.py -rd boxes=BOXES -rd png=PNG [-rd width=PIXELS]
+# make picture (scripts/docs.mk), or klayout -zz -r scripts/layout_picture.py -rd boxes=BOXES -rd png=PNG [-rd width=PIXELS]
 #   [-rd congestion=RPT]  (global-route congestion report: overflowing gcells in red)
 
 import re
@@ -16,7 +16,7 @@ colours = {
     "u_registers": 0xbcbd22, "u_bist_context": 0x7f7f7f, "u_bist_freeline": 0x7f7f7f,
     "u_bist_completion": 0x7f7f7f, "top": 0xd8d8d8,
     "u_context.lane0": 0xd62728, "u_context.lane1": 0xe7969c, "u_context.lane2": 0x393b79,
-    "u_context.lane3": 0x9c9ede, "spare": 0x00c000, "legend": 0x000000,
+    "u_context.lane3": 0x9c9ede, "spare": 0x00c000, "spare_used": 0xff00ff, "legend": 0x000000,
 }
 
 layout = db.Layout()
@@ -33,6 +33,7 @@ def layer_of(name):
 
 layer_of("top")
 spares = []
+used = []
 
 with open(globals()["boxes"]) as handle:
     for line in handle:
@@ -49,12 +50,17 @@ with open(globals()["boxes"]) as handle:
         elif kind == "spare":
             # A spare island is one row tall: drawn 1 um larger so that it shows
             spares.append(box.enlarged(1.0, 1.0))
+        elif kind == "spare_used":
+            # A spare that an ECO took, drawn 1.5 um larger, over the free ones
+            used.append(box.enlarged(1.5, 1.5))
         else:
             top.shapes(layer_of(unit if unit in colours else "top")).insert(box)
 
-# Spare islands last, over the cells
+# Spare islands last, over the cells, and the spares taken over them
 for box in spares:
     top.shapes(layer_of("spare")).insert(box)
+for box in used:
+    top.shapes(layer_of("spare_used")).insert(box)
 
 # Overflowing gcells, drawn 2 um larger than they are so that they show
 if "congestion" in globals():
@@ -71,7 +77,8 @@ entries = [("u_parser", "parser"), ("u_crc", "CRC"), ("u_context", "context")]
 entries += [(f"u_context.lane{lane}", f"  lane {lane}") for lane in range(4)]
 entries += [("u_freeline", "free-line"), ("u_write", "write"), ("u_completion", "completion"),
             ("u_credit", "credit"), ("u_registers", "registers"), ("u_bist_context", "BIST"),
-            ("top", "other"), ("macro", "macro"), ("keepout", "keep-out"), ("tap", "tap"), ("spare", "spare"),
+            ("top", "other"), ("macro", "macro"), ("keepout", "keep-out"), ("tap", "tap"),
+            ("spare", "spare, free" if used else "spare"), ("spare_used", "spare, taken"),
             ("congestion", "overflow")]
 bist = {"u_bist_context", "u_bist_freeline", "u_bist_completion"}
 entries = [(name, label) for name, label in entries
