@@ -78,9 +78,10 @@ ci: bench error-seen-mutants flow-place early checks reset-sim reset-sim-bad res
 # signed off.
 SIGNOFF_STATUS := $(PROJECT)/build/signoff/status
 
-# $(call signoff_part,NAME,COMMANDS)
+# $(call signoff_part,NAME,COMMANDS): the commands run in a subshell of
+# their own, so that an exit in them ends only the part's commands.
 signoff_part = mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/$(1); \
-               status=0; { $(2); } || status=1; echo $$status > $(SIGNOFF_STATUS)/$(1)
+               status=0; ( $(2) ) || status=1; echo $$status > $(SIGNOFF_STATUS)/$(1)
 
 SIGNOFF_PARTS := signoff-base signoff-base-release signoff-base-checks signoff-trial \
                  signoff-eco signoff-eco-release signoff-eco-checks signoff-power

@@ -41,6 +41,6 @@ vienne_ere_error_seen,hold_slack_ns,0.011281
 vienne_ere_error_seen,period_ns,0.909
 vienne_ere_error_seen,power_mw,202.347
 vienne_ere_error_seen,setup_slack_ns,0.016462
-vienne_ere_error_seen,synth_cells,44935
+vienne_ere_error_seen,synth_cells,44904
 vienne_ere_error_seen,timed_endpoints,61934
 vienne_ere_error_seen,wire_length_um,572081
