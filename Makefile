@@ -69,7 +69,12 @@ ci: bench error-seen-mutants flow-place early checks reset-sim reset-sim-bad res
 # runs first; then its sign-off and release run, one after the other, and its
 # own scripts run side by side with the spare-cell trial and the ERROR_SEEN
 # ECO, each on a copy of the base's final database, and the ECO's sign-off,
-# release run and own scripts side by side once its stage is built. The ECO's stage waits for the trial's
+# release run and own scripts side by side once its stage is built. At most
+# two sign-off runs and two parts of own scripts run at once, also when
+# every stage is already built (order-only prerequisites): the trial's
+# sign-off follows the base's release run, the ECO's release run the
+# trial's sign-off, and the ECO's scripts the base's. Four sign-off runs at
+# once, with the own scripts beside them, ran out of memory here. The ECO's stage waits for the trial's
 # (order-only prerequisite), since two detailed routes do not fit in memory
 # together. Each part writes its exit status to build/signoff/status/ and
 # ends with success, so that every part runs whatever the others gave;
@@ -105,7 +110,7 @@ signoff-base-checks: flow-final
 	  $(MAKE) eco-nets-bad || status=1; \
 	  exit $$status)
 
-signoff-trial: $(ROUTE_STAMPS)/spare-eco-$(SPARE_ECO_HASH)
+signoff-trial: $(ROUTE_STAMPS)/spare-eco-$(SPARE_ECO_HASH) | signoff-base-release
 	$(call signoff_part,$@,status=0; \
 	  $(MAKE) spare-eco-signoff || status=1; \
 	  $(MAKE) spare-check-used-bad || status=1; \
@@ -114,11 +119,11 @@ signoff-trial: $(ROUTE_STAMPS)/spare-eco-$(SPARE_ECO_HASH)
 signoff-eco: $(ROUTE_STAMPS)/error-seen-$(ERROR_SEEN_HASH) error-seen-netlist error-seen-copy
 	$(call signoff_part,$@,$(MAKE) eco-error-seen-signoff)
 
-signoff-eco-release: $(ROUTE_STAMPS)/error-seen-$(ERROR_SEEN_HASH) error-seen-netlist error-seen-copy
+signoff-eco-release: $(ROUTE_STAMPS)/error-seen-$(ERROR_SEEN_HASH) error-seen-netlist error-seen-copy | signoff-trial
 	$(call signoff_part,$@,signoff run signoff/vienne_ere_error_seen.toml --release \
 	  --out build/signoff/vienne_ere_error_seen_release)
 
-signoff-eco-checks: $(ROUTE_STAMPS)/error-seen-$(ERROR_SEEN_HASH) error-seen-copy
+signoff-eco-checks: $(ROUTE_STAMPS)/error-seen-$(ERROR_SEEN_HASH) error-seen-copy | signoff-base-checks
 	$(call signoff_part,$@,status=0; \
 	  $(MAKE) eco-error-seen-checks || status=1; \
 	  $(MAKE) handoff || status=1; \

@@ -563,12 +563,11 @@ run. Both sets are listed below with the test or run that covers each.
 
 The plan of release 1.3 (the `ERROR_SEEN` register in metal through the
 spares of the 1.2 base, Vienne-ERE specification, section 14.5) was reviewed
-twice. The first review was held on the work order, before any design work,
-and its findings E1 to E5 were fixed in the plan. The second was held by one
-reviewer on the written plan, the patch, the ECO script and its sign-off
-configuration, with cases worked on the base's final netlist and database
-before the first full ECO run. Both sets are listed below with the test or
-run that covers each.
+twice: first on the work order, before any design work, with findings E1 to
+E5 fixed in the plan, and then on the written plan, the patch, the ECO
+script and its sign-off configuration, with cases worked on the base's
+final netlist and database before the first full ECO run (findings R13-1 to
+R13-5). Both sets are listed below with the test or run that covers each.
 
 .. list-table::
    :header-rows: 1
@@ -671,4 +670,10 @@ run that covers each.
 
 The review could not show whether `equiv` matches each spare flop to its
 register of the resynthesized netlist, whose stored value has the opposite
-polarity. The ECO's sign-off judges it.
+polarity. In the first full ECO run (run record ``error_seen_eco``) `equiv`
+against that netlist left 122 next states of the CRC's XOR terms undecided,
+since the resynthesis mapped those XOR trees otherwise than the base's
+synthesis, which the ECO keeps. From release run ``signoff_tenth`` on, the
+reference is the base's synthesis netlist with the plan applied
+(specification, section 14.5.5), in which each flag is a register under its
+spare flop's name and of the same polarity.

@@ -438,18 +438,19 @@ insertion delay 224.6 ps against 310.0 ps (rising edge).
 
 The views of release 1.3 are written from the `ERROR_SEEN` ECO's database,
 the 1.2 base with the register added in metal. The base is signed off on
-run `signoff_eighth` (release 1.2), and run `signoff_ninth` rebuilt it with
-every stage equal. The ECO's own sign-off passes every check but `equiv`,
-which leaves the CRC's XOR terms undecided between the ECO netlist and the
-resynthesis of the patched RTL and stands open on a tool row (run record
-`error_seen_eco`), so release 1.3 is not signed off. `rtl` proves the ECO
-netlist equal to the patched RTL. The floorplan and scan check, the reset
-simulation of the patched RTL, the scan shift simulation, the spare check
-with the list of taken spares and the BIST test on the ECO netlist pass.
-The main results of the ECO's database are listed below.
+run `signoff_eighth` (release 1.2), and runs `signoff_ninth` and
+`signoff_tenth` rebuilt it with every stage equal. Release 1.3 is signed
+off by run `signoff_tenth`: the ECO's sign-off gives SIGNOFF PASS and
+`--release` PASS, with `equiv` proving the ECO netlist equal to the base's
+synthesis netlist with the ECO's plan applied and `rtl` proving it equal to
+the patched RTL. The floorplan and scan check, the reset simulation of the
+patched RTL, the scan shift simulation, the spare check with the list of
+taken spares, the BIST test on the ECO netlist and the hand-off check
+pass. The main results of the ECO's database, which equal those of run
+`error_seen_eco`, are listed below.
 
 ======================================  ===================  ==========================
-Item                                    Target               Run `error_seen_eco`
+Item                                    Target               Run `signoff_tenth`
 ======================================  ===================  ==========================
 Setup at SS, `func` and `bist`          13 ps goal           +16.5 ps, +16.5 ps
 Hold, every mode, SS to FF              10 ps goal           +11.3 ps at FF

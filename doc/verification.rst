@@ -543,3 +543,10 @@ each. Every one failed `error_seen`: a flag cleared by a write of 0, an event
 that loses to a clear at the same edge, a flag cleared by a BIST start, the
 flags also read at 0x06C, a flag set one edge late, a counter write that
 clears the flags, and the length and sequence bits swapped.
+
+In the ECO's sign-off the patched bench also runs, through `gatesim`, on
+the ECO's final netlist and on its patched synthesis netlist (the base's
+synthesis netlist with the ECO's plan applied, Vienne-ERE specification,
+section 14.5.5), from three random starts and from all ones; in release
+run `signoff_tenth` all 24 of its items passed, and `equiv` proved the two
+netlists equal with no point undecided.

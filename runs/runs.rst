@@ -509,3 +509,12 @@ so all of them are estimates until sign-off extraction.
      - 0
      - 0 (DRC clean, LVS clean)
      - 8,266.3, no cell added, removed, moved or resized
+   * - signoff_tenth
+     - f40848f
+     - ``make -j4 signoff`` from an empty build: the 1.2 base stage by stage equal to signoff_eighth, the spare trial, and ERROR_SEEN in metal with equiv against the patched synthesis netlist; SIGNOFF PASS for all three, ``--release`` PASS for base and ECO, own scripts pass
+     - +16.5
+     - 0.0
+     - +11.3 at FF
+     - 0
+     - 0 (DRC clean, LVS clean)
+     - 8,266.3, no cell added, removed, moved or resized
