@@ -446,11 +446,13 @@ synthesis netlist with the ECO's plan applied and `rtl` proving it equal to
 the patched RTL. The floorplan and scan check, the reset simulation of the
 patched RTL, the scan shift simulation, the spare check with the list of
 taken spares, the BIST test on the ECO netlist and the hand-off check
-pass. The main results of the ECO's database, which equal those of run
-`error_seen_eco`, are listed below.
+pass. The main results of the ECO's database are listed below from run
+`error_seen_eco`; run `signoff_tenth` gave the same setup, hold, power and
+wire length to the last recorded digit and the same routed length on every
+new net.
 
 ======================================  ===================  ==========================
-Item                                    Target               Run `signoff_tenth`
+Item                                    Target               Run `error_seen_eco`
 ======================================  ===================  ==========================
 Setup at SS, `func` and `bist`          13 ps goal           +16.5 ps, +16.5 ps
 Hold, every mode, SS to FF              10 ps goal           +11.3 ps at FF
