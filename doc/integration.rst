@@ -263,8 +263,10 @@ Cycle                               Event
 while `rst_n` is low                no port accepts a transfer, inputs are ignored
 1 and 2                             a register request or `cq_credit` pulse is held and served later
 end of 3                            internal reset ends
-4 onwards                           each lane grants 32 free-line credits, one per cycle
-after every lane holds a pointer    initialization sweep, 16 cycles, then `STATUS.init_done` = 1
+end of 4                            initialization sweep starts (`STATUS.sweep_running` = 1) and
+                                    runs 16 cycles once every lane holds a pointer, then
+                                    `STATUS.init_done` = 1
+5 onwards                           each lane grants 32 free-line credits, one per cycle
 after `init_done`                   software writes 1 to `CONTROL.enable`, fabric credits start
 ==================================  ==============================================================
 

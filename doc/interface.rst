@@ -117,7 +117,8 @@ The credits that the fabric holds when BIST starts become stale, because the
 run overwrites the pointers that backed them. The fabric may still use them,
 during BIST or after it. The engine discards as many beats as it had credits
 outstanding at the start, counting each in `DISCARDS`, and these are the first
-beats that arrive after the start (section 11).
+beats that arrive after the start (section 11). A beat sent in the cycle at
+whose end the start is performed is the first of them.
 
 The sequence number is the fabric's only protection against lost cells. It
 shows the loss of one cell, or of the rest of one cell, because a cell holds
@@ -140,12 +141,28 @@ engine uses pointer A (bits 46l+22:46l) before pointer B (bits
 cycle, and one more for every FIFO entry that it frees. Pushes in one cycle on
 several lanes are independent.
 
+Outside a reset or BIST run, lines come back to the buffer manager's pool only
+when the packet memory's consumer releases a completed packet, and the engine
+grants no fabric credit while a lane has no pointer (Vienne-ERE specification,
+section 6.1). The pool must therefore hold at least 64 x 16,384 + 3 x 71 + 2 =
+1,048,791 lines besides the lines of completed packets that the consumer has
+not released. A context can keep 16,384 lines, which are an open packet of
+16,383 one-byte pieces and its next line, and a lane can keep 71 pointers in
+its FIFO, prefetch slots, return queue and fresh-pointer register. A lane left
+without a pointer then still finds a pair in the pool while the other three
+lanes are full. With a smaller pool, open packets and the pointers held by the
+engine can leave a lane without a pointer and the pool without a pair. No
+fabric credit is then granted, no packet completes, and the engine stays
+stopped until it is reset or runs BIST.
+
 The pool of free lines is initialized with the engine. Every pointer that the
 engine holds when a reset or a BIST start happens is given up and returns to
 the buffer manager's pool. These are the pointers in the FIFOs, prefetch
 registers and return queues, the next line of every context and the lines of
-open packets and of packets whose records have not been sent. A packet open
-when BIST starts is abandoned without a record.
+open packets. A reset also gives up the lines of packets whose records have
+not been sent, and a BIST run those of packets whose records have not been
+sent when `BIST_STATUS.done` rises. A packet open when BIST starts is
+abandoned without a record.
 
 The buffer manager must follow the rules below around BIST.
 
@@ -174,9 +191,11 @@ writes of one beat appear in one cycle, in piece order from lane 0, and
 
 Each context owns one list of lines in arrival order. A packet starts at the
 `head` of its completion record and holds `count` payload bytes, spread over
-the lines that follow it in the list. A line is written once between the push
-of its pointer and its release by the packet memory's consumer. A dropped
-fragment writes no line.
+the lines that follow it in the list. The packet memory keeps each line's byte
+range with the line, because payload keeps its byte position in the beat. A
+packet is the written bytes of its lines, in list order. A line is written
+once between the push of its pointer and its release by the packet memory's
+consumer. A dropped fragment writes no line.
 
 
 6. Completions
@@ -243,10 +262,12 @@ the end of cycle 3. The behaviour of each port around reset is listed below.
        and `lw_valid` are low.
    * - `fab_valid`
      - Ignored while `rst_n` is low. The first fabric credit comes after the
-       initialization sweep, so no beat is sent before it.
+       initialization sweep, so no beat is sent before it. The fabric also
+       restarts its cell with the engine, so its first beat after a reset has
+       `fab_sop` = 1.
    * - `fl_valid`
-     - Ignored while `rst_n` is low. Credits start when the internal reset
-       ends, 32 per lane over 32 cycles. A push before its credit is
+     - Ignored while `rst_n` is low. The first credit is high in cycle 5,
+       and each lane grants 32 over 32 cycles. A push before its credit is
        discarded.
    * - `reg_req`
      - Ignored while `rst_n` is low. A request in cycle 1 or 2 is kept in one
@@ -406,10 +427,18 @@ and a bit of an RW1C register is cleared by writing 1 to it.
 
 `STATUS.init_done` is 0 from reset, and from the edge that accepts a BIST
 start, until the sweep that follows is done. `STATUS.idle` is 1 when no beat
-is in the pipeline and the staging buffer and queue are empty. Fabric credits
-may still be outstanding. `STATUS` reads 0x2 after reset until the sweep
-starts, and 0x3 with the engine initialized and idle. `STATUS.bist_running`
-and `BIST_STATUS.running` are the same bit.
+is in the pipeline and the staging buffer and queue are empty. A record that
+has left the queue does not hold idle at 0. It is sent at most two cycles
+later, and `QUEUE_LEVEL` and `CREDITS` count it as sent from when it leaves
+the queue. Fabric credits may still be outstanding. `STATUS` reads 0x2 after
+reset until the sweep starts, and 0x3 with the engine initialized and idle.
+`STATUS.sweep_running` is 1 from the end of cycle 4 after reset (section 9),
+and from the edge at which a BIST run's done rises, until `init_done` rises,
+also while the sweep waits for pointers. `STATUS.bist_running` and
+`BIST_STATUS.running` are the same bit.
+
+While a run goes on, `BIST_FAIL` and `BIST_STATUS.fail` show the failures
+found so far, and `BIST_CYCLES` counts the cycles since the start.
 
 10.2 Counters
 -------------
@@ -422,8 +451,9 @@ Counter             Counts
 ==================  ===========================================================
 `BEATS`             beats accepted
 `PIECES`            every valid piece of an accepted beat, with or without
-                    payload, dropped pieces included (idle padding and
-                    discarded cell remainders are not pieces)
+                    payload, dropped pieces included (idle padding, a header
+                    with a length error and the rest of its cell are not
+                    pieces)
 `PACKETS`           records posted, truncated ones included
 `DROPS`             fragments dropped, once each, at the first piece
 `CRC_ERRORS`        fragments with a bad CRC verdict at their stop piece,
@@ -479,9 +509,10 @@ next edge (a request sent in the cycle after the write) still returns the
 previous run's `BIST_FAIL` and `BIST_STATUS.fail`. Every later read returns
 the new run's flags. When all three controllers are done, running falls, done
 rises, fail is the OR of `BIST_FAIL`, `BIST_CYCLES` holds the run's length
-(Vienne-ERE specification, section 9), the FIFOs are emptied, free-line
-credits resume and the sweep runs. `STATUS.init_done` rises when the sweep is
-done. A refused start sets refused and changes nothing else.
+(Vienne-ERE specification, section 9), the FIFOs are emptied and the sweep
+runs. Free-line credits resume in the second cycle after the edge at which
+done rises. `STATUS.init_done` rises when the sweep is done. A refused start
+sets refused and changes nothing else.
 
 
 10.4 Error summary
@@ -549,11 +580,13 @@ address or resource.
      - Judged on `STATUS.init_done` before the edge of the access, so the
        write is refused and enable reads 0.
    * - enable cleared with fabric credits outstanding
-     - No credit is granted. Beats on the outstanding credits are accepted
-       and processed normally.
+     - A credit registered at the edge of the write can still appear in the
+       next cycle, and none follows it. Beats on the outstanding credits are
+       accepted and processed normally.
    * - `CREDIT_LIMIT` written below the credits outstanding
-     - The outstanding credits stay valid, and no credit is granted until
-       fewer than the limit are outstanding.
+     - The outstanding credits stay valid. A credit registered at the edge of
+       the write can still appear in the next cycle, and none follows it
+       until fewer than the limit are outstanding.
    * - BIST start while enabled, not idle, during the sweep or during BIST
      - Refused, `BIST_STATUS.refused` = 1, nothing else changes.
    * - BIST start with fabric credits outstanding

@@ -115,7 +115,8 @@ Bits     Field
 19:12    payload length in bytes, 1 to 248
 20       sequence bit 4
 30:21    reserved, ignored by the engine
-31       idle, set when this chunk and the rest of the cell are padding
+31       idle, set when this chunk and the rest of the cell are padding. The
+         other header bits are then ignored.
 =======  ======================================================================
 
 The payload occupies fragment bytes 4 to 3 + length. A fragment of length L
