@@ -11,6 +11,8 @@ include flow/route.mk
 include flow/spare_stage.mk
 include flow/spare_eco.mk
 include flow/error_seen.mk
+include flow/release_1_4.mk
+include scripts/release_1_4_checks.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include scripts/spares.mk
@@ -26,7 +28,8 @@ all: flow-place
 # -----------------------------------------------------------------------------
 # The base's RTL is frozen and its bench locked, so CI judges its bench only,
 # and its coverage and mutants stand in make signoff. The patched copy of
-# release 1.3 holds every base module, and CI runs its coverage and mutants.
+# release 1.4 (flow/release_1_4.mk) holds every module of the base and of
+# release 1.3, and CI runs its coverage and mutants (release-1-4-mutants).
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
@@ -59,28 +62,29 @@ checks: flow-place
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-ci: bench error-seen-mutants flow-place early checks reset-sim reset-sim-bad reset-sim-error-seen \
-    reset-sim-error-seen-bad error-seen-netlist
+ci: bench release-1-4-mutants flow-place early checks reset-sim reset-sim-bad reset-sim-error-seen \
+    reset-sim-error-seen-bad error-seen-netlist reset-sim-release-1-4 release-1-4-netlist release-1-4-nets-bad
 
 # -----------------------------------------------------------------------------
 # Whole sign-off
 # -----------------------------------------------------------------------------
 # Started as 'make -j4 signoff' in an empty build folder. The base's flow
-# runs first; then its sign-off and release run, one after the other, and its
-# own scripts run side by side with the spare-cell trial and the ERROR_SEEN
-# ECO, each on a copy of the base's final database, and the ECO's sign-off,
-# release run and own scripts side by side once its stage is built. At most
-# two sign-off runs and two parts of own scripts run at once, also when
-# every stage is already built (order-only prerequisites): the trial's
-# sign-off follows the base's release run, the ECO's release run the
-# trial's sign-off, and the ECO's scripts the base's. Four sign-off runs at
-# once, with the own scripts beside them, ran out of memory here. The ECO's stage waits for the trial's
-# (order-only prerequisite), since two detailed routes do not fit in memory
-# together. Each part writes its exit status to build/signoff/status/ and
-# ends with success, so that every part runs whatever the others gave;
-# signoff then fails if any part failed. SIGNOFF OPEN (exit 0, every miss on
-# the pending list) counts as a finished part here; the README says what is
-# signed off.
+# runs first. Its sign-off, its release run and its own scripts then run
+# beside the spare-cell trial and the ERROR_SEEN ECO (release 1.3), each on a
+# copy of the base's final database, and the release 1.4 ECO follows on
+# release 1.3's final database. At most two sign-off runs and two parts of
+# own scripts run at once, also when every stage is already built
+# (order-only prerequisites). One line of sign-off runs is the base's, its
+# release run, the trial's, release 1.3's release run and release 1.4's
+# release run; the other is release 1.3's sign-off and release 1.4's. Each
+# release's scripts follow the one before. Four sign-off runs at once, with
+# the own scripts beside them, ran out of memory here. Release 1.3's stage
+# waits for the trial's (order-only prerequisite), since two detailed routes
+# do not fit in memory together. Each part writes its exit status to
+# build/signoff/status/ and ends with success, so that every part runs
+# whatever the others gave; signoff then fails if any part failed. SIGNOFF
+# OPEN (exit 0, every miss on the pending list) counts as a finished part
+# here; the README says what is signed off.
 SIGNOFF_STATUS := $(PROJECT)/build/signoff/status
 
 # $(call signoff_part,NAME,COMMANDS): the commands run in a subshell of
@@ -89,7 +93,8 @@ signoff_part = mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/$(1); \
                status=0; ( $(2) ) || status=1; echo $$status > $(SIGNOFF_STATUS)/$(1)
 
 SIGNOFF_PARTS := signoff-base signoff-base-release signoff-base-checks signoff-trial \
-                 signoff-eco signoff-eco-release signoff-eco-checks signoff-power
+                 signoff-eco signoff-eco-release signoff-eco-checks signoff-power \
+                 signoff-r14 signoff-r14-release signoff-r14-checks
 
 .PHONY: signoff $(SIGNOFF_PARTS)
 
@@ -124,8 +129,21 @@ signoff-eco-release: $(ROUTE_STAMPS)/error-seen-$(ERROR_SEEN_HASH) error-seen-ne
 	  --out build/signoff/vienne_ere_error_seen_release)
 
 signoff-eco-checks: $(ROUTE_STAMPS)/error-seen-$(ERROR_SEEN_HASH) error-seen-copy | signoff-base-checks
+	$(call signoff_part,$@,$(MAKE) eco-error-seen-checks)
+
+# Release 1.4 on release 1.3: its sign-off after the ECO's, its release run
+# after the ECO's release run, and its scripts and the hand-off after the
+# ECO's scripts.
+signoff-r14: $(ROUTE_STAMPS)/release-1-4-$(R14_HASH) release-1-4-netlist release-1-4-copy | signoff-eco
+	$(call signoff_part,$@,$(MAKE) eco-release-1-4-signoff)
+
+signoff-r14-release: $(ROUTE_STAMPS)/release-1-4-$(R14_HASH) release-1-4-netlist release-1-4-copy | signoff-eco-release
+	$(call signoff_part,$@,signoff run signoff/vienne_ere_release_1_4.toml --release \
+	  --out build/signoff/vienne_ere_release_1_4_release)
+
+signoff-r14-checks: $(ROUTE_STAMPS)/release-1-4-$(R14_HASH) release-1-4-copy | signoff-eco-checks
 	$(call signoff_part,$@,status=0; \
-	  $(MAKE) eco-error-seen-checks || status=1; \
+	  $(MAKE) eco-release-1-4-checks || status=1; \
 	  $(MAKE) handoff || status=1; \
 	  exit $$status)
 

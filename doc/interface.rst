@@ -120,6 +120,14 @@ outstanding at the start, counting each in `DISCARDS`, and these are the first
 beats that arrive after the start (section 11). A beat sent in the cycle at
 whose end the start is performed is the first of them.
 
+The engine keeps the fabric's cell position through a BIST run, because it
+counts every beat on a credit, stale ones included, as a beat of the cell.
+The fabric therefore goes on with its cells in order after a run, from
+wherever its credits ended. The rest of a cell that the start or a stale beat
+interrupts is discarded, and its packets are flagged by the sequence check or
+posted truncated, like any packet that loses fragments. Every later cell is
+delivered.
+
 The sequence number is the fabric's only protection against lost cells. It
 shows the loss of one cell, or of the rest of one cell, because a cell holds
 at most 16 fragments. Two cells lost in a row can hold 32 fragments of one
@@ -502,8 +510,9 @@ A BIST run is started and read as follows:
 #. Wait until `STATUS.init_done` is 1, then write 1 to `CONTROL`.
 
 An accepted start sets running and clears done, refused, `BIST_CYCLES` and
-`STATUS.init_done` at the edge that performs the write. It flushes the cell
-state of the parser and makes the fabric credits outstanding stale. The
+`STATUS.init_done` at the edge that performs the write. It clears the
+parser's carried fragment, keeps the cell position (section 3) and makes the
+fabric credits outstanding stale. The
 controllers clear their fail flags one edge later, so a read performed at the
 next edge (a request sent in the cycle after the write) still returns the
 previous run's `BIST_FAIL` and `BIST_STATUS.fail`. Every later read returns

@@ -132,10 +132,16 @@ at most 16 fragments, so the loss of a cell or of the rest of a cell never
 wraps the count, and the next fragment of the context shows the gap (section
 7).
 
-A cell is four beats. The parser keeps its own beat index (0 to 3), which is
-advanced by every accepted beat and cleared by reset and by a BIST start.
-`fab_sop` is only checked. A beat whose `fab_sop` differs from (index = 0) is a
-framing error, and the beat is still processed at the parser's index.
+A cell is four beats. The parser keeps the fabric's cell position as its own
+beat index (0 to 3), which is cleared by reset and advanced by every beat that
+arrives on a credit, whether it is accepted or discarded as stale (section
+6.1). A BIST start leaves the index as it is. A start inside a cell, and a
+stale beat, interrupt that cell, and the parser discards the accepted beats
+of its rest up to the cell end, so their chunks are neither decoded nor
+written. A beat that arrives with no credit outstanding is discarded and
+leaves the index as it is. `fab_sop` is only checked. An accepted beat whose
+`fab_sop` differs from (index = 0) is a framing error, and the beat is still
+processed at the parser's index.
 
 A piece is the part of one fragment that lies in one beat. A piece that starts
 at chunk k goes to lane k, and lane 0 also takes the continuation of a
@@ -623,8 +629,9 @@ free-line figures follow from the same count.
 
 BIST is started through the register port, only while the engine is disabled,
 initialized and idle (Vienne-ERE interface document, section 10.3). A start
-flushes the parser and CRC cell state and holds fabric credits off, and the
-fabric credits then outstanding become stale (section 6.1). A packet open at
+clears the parser's carried fragment and the CRC state, keeps the parser's
+cell position (section 2) and holds fabric credits off, and the fabric
+credits then outstanding become stale (section 6.1). A packet open at
 the start is abandoned without a record, and its lines return to the buffer
 manager's pool when the manager initializes it again. At the end `bist_select`
 falls, the FIFOs are emptied, free-line credits resume (section 6.2) and the
@@ -678,7 +685,10 @@ Mode      Period      Held by case analysis
 ========  ==========  =========================================================
 
 `func` times the functional paths, including the collar multiplexers on
-every macro input. `bist` times the controllers, collars and macro paths.
+every macro input. `bist` times the controllers, collars and macro paths,
+and the `BIST_CYCLES` count. The count's clock gate opens on its own copy of
+`bist_select` (`cycles_select`), which no mode holds, because a gate whose
+enable is held at 1 passes no clock edge in static timing.
 `shift` times the chains, with 3 ns of the period on every port. Uncertainty
 is 25 ps for setup and 10 ps for hold in every mode. Timing is signed off at
 SS (0.63 V, 100 C) and FF with 5% OCV on cells and nets and 10% on the
@@ -1296,3 +1306,59 @@ own changes, which the base's `equiv` proves: scan, the clock tree,
 buffers and sizes, the spare cells left free, and the delay cells of the
 hold repair.
 
+
+14.6 Release 1.4: repairs in metal
+----------------------------------
+
+Release 1.4 repairs three defects of release 1.3 and gives the `BIST_CYCLES`
+count a timed clock gate, by a metal-only change through the spares on
+release 1.3's final database. Release 1.3 stays as released, so `make
+signoff` builds it exactly. The RTL and bench changes are one patch
+(`eco/release_1_4.patch`), which make applies after release 1.3's patch to a
+copy of the sources under `build/release_1_4`. The change is a plan
+(`eco/release_1_4_plan.tcl`) in the form of section 14.5, applied by the
+flow variant `release_1_4` (`flow/release_1_4.tcl`, make target
+`eco-release-1-4`) through the same procedures. The same plan applied to
+release 1.3's patched synthesis netlist gives the netlist that `equiv`
+proves the ECO netlist equal to.
+
+14.6.1 Logic
+~~~~~~~~~~~~
+
+The parser keeps the fabric's cell position through a BIST run (section 2).
+Its index counts every beat on a credit (`taken` of the credit unit), and
+only reset clears it. A BIST start (flush) or a stale beat (taken and not
+accepted) interrupts the cell, and the discard flag then takes the cell's
+state after the beat:
+
+    discard' = index' != 0          at a flush or a stale beat
+    discard' = as before            otherwise
+
+The free-line unit judges a push in the cycle after its port register took
+it, so a push that arrived in the last cycle of a run was judged with
+`bist_select` already low. A copy of `bist_select` one cycle late
+(`bist_arrival`) now also stops the FIFO write, and the push still answers
+its credit. The count's clock gate opens on `cycles_select`, a copy of
+`bist_select` with the same next state, which the `bist` mode does not hold
+(section 11). The assertion `credit_overflow` is checked while the early
+reset is off, since the early reset alone clears the completion credit
+count. Assertions are not synthesized.
+
+The change needs two registers and ten gates of the island kinds, one of
+them a delay cell on the D input of `bist_arrival`, which is driven from
+`bist_select` with no logic between.
+
+14.6.2 Live nets and spare map
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change reads eleven nets of release 1.3, found by their function in its
+final netlist as in section 14.5.2. `scripts/release_1_4_nets.py` (make
+target `release-1-4-nets`) checks each against its function, or, for the D
+inputs of the parser's index and discard registers and of `bist_select`, by
+its place, and fails on a net of the wrong function, place or driver. The
+parser's cell registers lie at the west edge, about 120 um from the credit
+unit, so the beat on a credit goes to them through a `buf4` spare beside the
+credit unit. The gates of the discard flag sit in island 70, 16 um from the
+parser's registers, the free-line gates and `bist_arrival` in island 74
+beside the FIFO write logic, and `cycles_select` in island 62 beside the
+register block's clock gate.

@@ -4,11 +4,11 @@
 
 HANDOFF_DIR ?= $(FLOW_PROJECT)/build/handoff
 
-# From release 1.3 the views are the ERROR_SEEN ECO's, whose stage is a
+# From release 1.4 the views are that release's ECO's, whose stage is a
 # prerequisite. HANDOFF_FINAL_STAMP= writes the views from the results as
 # they stand, and HANDOFF_RESULTS names another final database's folder.
-HANDOFF_RESULTS     ?= $(ERROR_SEEN_RESULTS)
-HANDOFF_FINAL_STAMP ?= $(ROUTE_STAMPS)/error-seen-$(ERROR_SEEN_HASH)
+HANDOFF_RESULTS     ?= $(R14_RESULTS)
+HANDOFF_FINAL_STAMP ?= $(ROUTE_STAMPS)/release-1-4-$(R14_HASH)
 
 # The copied SDC sources its neighbours through CONSTRAINTS_DIR.
 HANDOFF_ORFS = $(ROUTE_ORFS) run NUM_CORES=2 CONSTRAINTS_DIR=$(HANDOFF_DIR) HANDOFF_DIR=$(HANDOFF_DIR)

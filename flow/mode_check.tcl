@@ -16,8 +16,8 @@ puts "MODE_CHECK $::env(CHECK_MODE) sdc done"
 # Timing setup
 # -----------------------------------------------------------------------------
 # In bist and shift the BIST select or scan_en holds some ICG enables at 1.
-# OpenSTA passes no clock edge through such a gate, so its registers read as
-# unconstrained although sign-off times them. Unconstrained endpoints are
+# OpenSTA passes no clock edge through such a gate, so its registers are not
+# timed in that mode and read as unconstrained. Unconstrained endpoints are
 # therefore a failure in func only and are counted in the other modes.
 set strict [expr {$::env(CHECK_MODE) eq "func"}]
 if {![check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks]} {

@@ -90,4 +90,7 @@ run.
 Hold is not repaired at this stage. Unconstrained endpoints in ``bist`` (16
 registers behind a clock gate held open by the BIST select) and ``shift`` are
 counted and not failed, because OpenSTA passes no edge through a clock gate
-whose enable is held at 1. The sign-off command times them.
+whose enable is held at 1. The sign-off command does not time them in those
+modes either. Its ``constrained`` check accepts them because ``func`` times
+their D pins, so the ``BIST_CYCLES`` increment, which only ``bist`` enables,
+was timed in no mode up to release 1.3 (run record release_1_4).

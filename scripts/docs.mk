@@ -120,10 +120,11 @@ correlation:
 # -----------------------------------------------------------------------------
 # Layout picture
 # -----------------------------------------------------------------------------
-# The README's picture of a final database, with the spares that an ECO took
-# (PICTURE_USED, its spare_used.txt) drawn apart from the free ones.
-PICTURE_DB   ?= $(DOCS_PROJECT)/build/route/results/asap7/vienne_ere/error_seen/6_final.odb
-PICTURE_USED ?= $(dir $(PICTURE_DB))spare_used.txt
+# The README's picture of a final database, with the spares that the ECOs
+# took (PICTURE_USED, spare_used_all.txt of release 1.4) drawn apart from the
+# free ones.
+PICTURE_DB   ?= $(DOCS_PROJECT)/build/route/results/asap7/vienne_ere/release_1_4/6_final.odb
+PICTURE_USED ?= $(dir $(PICTURE_DB))spare_used_all.txt
 PICTURE_PNG  ?= $(DOCS_PROJECT)/build/picture/layout.png
 
 .PHONY: picture
