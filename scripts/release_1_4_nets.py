@@ -80,7 +80,8 @@ functions_of = {
     "write_keep": (~select & ~reset & mask, "neither BIST select nor reset"),
 }
 
-# Nets that are a register's D input in the base, checked by their place
+# Nets that are a register's D input, or that drive it through buffers
+# alone, checked by their place
 inputs_of = {
     "index_0_next": "u_parser.beat_index[0]",
     "index_1_next": "u_parser.beat_index[1]",
@@ -111,10 +112,14 @@ for name, net, driver in rows:
         fail(f"{name}: {net} is driven by {netlist.drivers[net][0]}, not {driver}")
     elif name in inputs_of:
         found = registers.get(inputs_of[name], (None, {}))[1].get("D")
-        if found != net:
+        chain = [found]
+        while chain[-1] in netlist.drivers and netlist.drivers[chain[-1]][1].startswith("BUF"):
+            chain.append(netlist.drivers[chain[-1]][3]["A"])
+        if net not in chain:
             fail(f"{name}: {net} is not the D input of {inputs_of[name]} ({found})")
         else:
-            print(f"PASS {name}: {net} is the D input of {inputs_of[name]}")
+            print(f"PASS {name}: {net} is the D input of {inputs_of[name]}"
+                  + (f" through {chain.index(net)} buffer(s)" if net != found else ""))
     elif name in functions_of:
         function, meaning = functions_of[name]
         if value(net) != function:
