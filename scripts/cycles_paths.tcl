@@ -7,6 +7,7 @@
 # every bist_cycles register's D pin with its setup and hold slack at each
 # corner, and the worst setup and hold path into them, and fails where a
 # register is not timed.
+source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CYCLES_DB).odb
 foreach corner {slow fast} {
@@ -23,18 +24,20 @@ if {[llength $pins] != 16} {
 set untimed 0
 foreach corner {slow fast} {
     foreach pin $pins {
-        set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -scenes $corner] 0] slack]
-        set hold  [get_property [lindex [find_timing_paths -to $pin -path_delay min -scenes $corner] 0] slack]
-        if {$setup eq "" || $hold eq ""} {
+        set max_paths [find_timing_paths -to $pin -path_delay max -scenes $corner]
+        set min_paths [find_timing_paths -to $pin -path_delay min -scenes $corner]
+        if {[llength $max_paths] == 0 || [llength $min_paths] == 0} {
             puts "CYCLES $::env(CYCLES_MODE) $corner [get_full_name $pin] untimed"
             incr untimed
             continue
         }
         puts [format "CYCLES %s %-4s %-44s setup %7.1f ps  hold %7.1f ps" $::env(CYCLES_MODE) $corner \
-            [get_full_name $pin] $setup $hold]
+            [get_full_name $pin] [get_property [lindex $max_paths 0] slack] [get_property [lindex $min_paths 0] slack]]
     }
-    report_checks -to $pins -path_delay max -scenes $corner -format full_clock_expanded
-    report_checks -to $pins -path_delay min -scenes $corner -format full_clock_expanded
+    if {$untimed == 0} {
+        report_checks -to $pins -path_delay max -scenes $corner -format full_clock_expanded
+        report_checks -to $pins -path_delay min -scenes $corner -format full_clock_expanded
+    }
 }
 if {$untimed > 0} {
     error "$untimed bist_cycles D pins are not timed in $::env(CYCLES_MODE)"

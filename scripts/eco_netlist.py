@@ -199,7 +199,7 @@ for inst_name, pin, net in loads:
 for name, spare in flops:
     if spare not in flop_d:
         fail(f"flop {spare}: no D in the loads table")
-    cells.append((args.flop, spare, [("CLK", token(args.clock)), ("D", token(flop_d[spare])),
+    cells.append((args.flop, spare, [("CLK", token(args.clock)), ("D", token(nets[flop_d[spare]])),
                                      ("QN", token(name))]))
 
 # Each moved pin's connection is rewritten in place, last first so that the
@@ -209,11 +209,11 @@ for inst_name, (pin, net) in sorted(moved.items(), key=lambda item: -instances[i
     start, end = instances[inst_name][2]
     body = patched[start:end]
     old = instances[inst_name][1][pin]
-    body, count = re.subn(r"\.%s\((\\\S+ |[^()]*?)\)" % pin, f".{pin}({token(net)})", body)
+    body, count = re.subn(r"\.%s\((\\\S+ |[^()]*?)\)" % pin, f".{pin}({token(nets[net])})", body)
     if count != 1:
         fail(f"load {inst_name}/{pin}: {count} connections")
     patched = patched[:start] + body + patched[end:]
-    print(f"eco_netlist: {inst_name}/{pin} from {old} to {net}")
+    print(f"eco_netlist: {inst_name}/{pin} from {old} to {nets[net]}")
 
 ends = [match.start() for match in re.finditer(r"^endmodule", patched, re.M)]
 if len(ends) != 1:
