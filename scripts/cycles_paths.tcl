@@ -24,15 +24,22 @@ if {[llength $pins] != 16} {
 set untimed 0
 foreach corner {slow fast} {
     foreach pin $pins {
-        set max_paths [find_timing_paths -to $pin -path_delay max -scenes $corner]
-        set min_paths [find_timing_paths -to $pin -path_delay min -scenes $corner]
-        if {[llength $max_paths] == 0 || [llength $min_paths] == 0} {
+        # A later search frees the paths of the one before, so each slack
+        # is read at once.
+        set slacks {}
+        foreach delay {max min} {
+            set paths [find_timing_paths -to $pin -path_delay $delay -scenes $corner]
+            if {[llength $paths] > 0} {
+                lappend slacks [get_property [lindex $paths 0] slack]
+            }
+        }
+        if {[llength $slacks] != 2} {
             puts "CYCLES $::env(CYCLES_MODE) $corner [get_full_name $pin] untimed"
             incr untimed
             continue
         }
         puts [format "CYCLES %s %-4s %-44s setup %7.1f ps  hold %7.1f ps" $::env(CYCLES_MODE) $corner \
-            [get_full_name $pin] [get_property [lindex $max_paths 0] slack] [get_property [lindex $min_paths 0] slack]]
+            [get_full_name $pin] {*}$slacks]
     }
     if {$untimed == 0} {
         report_checks -to $pins -path_delay max -scenes $corner -format full_clock_expanded
