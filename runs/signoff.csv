@@ -44,3 +44,18 @@ vienne_ere_error_seen,setup_slack_ns,0.016462
 vienne_ere_error_seen,synth_cells,44904
 vienne_ere_error_seen,timed_endpoints,61934
 vienne_ere_error_seen,wire_length_um,572081
+vienne_ere_release_1_4,bench_beats_per_cycle,1
+vienne_ere_release_1_4,bench_bist_cycles,1286
+vienne_ere_release_1_4,bench_latency_cycles,5
+vienne_ere_release_1_4,cell_area_um2,8266.32
+vienne_ere_release_1_4,core_area_um2,21986.3
+vienne_ere_release_1_4,die_area_um2,22635.7
+vienne_ere_release_1_4,excepted_endpoints,0
+vienne_ere_release_1_4,exceptions,8
+vienne_ere_release_1_4,hold_slack_ns,0.011541
+vienne_ere_release_1_4,period_ns,0.909
+vienne_ere_release_1_4,power_mw,202.353
+vienne_ere_release_1_4,setup_slack_ns,0.016463
+vienne_ere_release_1_4,synth_cells,44916
+vienne_ere_release_1_4,timed_endpoints,61939
+vienne_ere_release_1_4,wire_length_um,572758
