@@ -1362,3 +1362,17 @@ credit unit. The gates of the discard flag sit in island 70, 16 um from the
 parser's registers, the free-line gates and `bist_arrival` in island 74
 beside the FIFO write logic, and `cycles_select` in island 62 beside the
 register block's clock gate.
+
+14.6.3 Hold repair and patched netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold repair of section 14.5.4 runs on release 1.3's final database.
+Four endpoints were under +12 ps at FF (11.3 to 11.9 ps) and took a spare
+delay cell, and after the change no endpoint is under +10 ps in any mode
+(11.5 ps at worst, run record `release_1_4`). The new endpoints of the
+change have at least 52 ps of hold at FF. `scripts/eco_netlist.py` (make
+target `release-1-4-netlist`) applies the plan to release 1.3's patched
+synthesis netlist as in section 14.5.5, and the make target checks the live
+nets there with `scripts/release_1_4_nets.py`; continuous integration runs
+both, and the check's failing case (`release-1-4-nets-bad`). Where a pin
+moves onto a live net, it takes that net's name in the synthesis netlist.

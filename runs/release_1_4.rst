@@ -14,8 +14,10 @@ eco-error-seen`` (commit 9172db2, which builds them as release 1.3's commit
 f40848f does): every stage hash of the base equals run ``signoff_tenth``
 (``synth-9ace54feb799ceed`` to ``final-e3a620a1a2aaabac``), and the final
 netlists and DEFs of the base and of release 1.3 have the checksums of that
-record (section 7). The spare-cell trial was not rebuilt, and the sign-off
-runs of the base, the trial and release 1.3 were not repeated here. The
+record (section 7). The spare-cell trial's stage was rebuilt as well, after
+release 1.4's route, when a check target reached its stamp; its netlist and
+DEF also equal that record's. The sign-off runs of the base, the trial and
+release 1.3 were not repeated here. The
 release 1.4 stage (``make eco-release-1-4``, commit 0d21835) and its own
 scripts ran on release 1.3's final database, and its sign-off on commit
 2a31073, which adds the bench cases to the patch. ``make -j4 signoff`` as a
@@ -160,8 +162,8 @@ netlist is byte for byte the same. ``scripts/cycles_paths.tcl`` crashed
 (signal 11) while reading a slack from a path that a later search had
 freed, and now reads each slack at once. A check target started from the
 build folder without the trial's stage began the trial's route beside the
-ECO's, which ran out of memory and was killed; the ECO's route was not
-affected.
+ECO's. The trial's route was killed when memory ran out, and the ECO's
+route went on to its end.
 
 10. Not checked
 ---------------
