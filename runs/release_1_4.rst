@@ -117,7 +117,41 @@ final database the same script finds all 32 pin checks untimed and fails
 6. Sign-off
 -----------
 
-SIGNOFF_RESULTS
+The sign-off of commit 2a31073, run with ``--record`` to give the new
+configuration its row in ``runs/signoff.csv``, and the release run of
+commit 15d373c gave::
+
+   SIGNOFF PASS vienne_ere_release_1_4: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vienne_ere_release_1_4: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Two earlier sign-off runs, before the bench cases were in the patch, are
+described in section 9. The figures, against release 1.3 (run
+``signoff_tenth``), are listed below.
+
+==============================  ================  ================
+Figure                          Release 1.3       Release 1.4
+==============================  ================  ================
+Setup at SS, func and bist      +16.5 ps          +16.5 ps
+Hold, every mode, FF            +11.3 ps          +11.5 ps
+Port registers from the mean    42.5 ps           42.5 ps
+Power at TT (estimate)          202.35 mW         202.35 mW
+Synthesized cells (patched)     44,904            44,916
+Timed endpoints                 61,934            61,939
+Cells added, removed, moved     0, 0, 0           0, 0, 0
+Nets rerouted                   147               146
+Static drop                     2.02%             2.02%
+Coverage, lines and branches    100%, 99.6%       100%, 99.6%
+Mutants                         28 of 30, 19 of 20  28 of 30, 19 of 20
+==============================  ================  ================
+
+`equiv` passed 6 of 6 items against release 1.3's patched synthesis netlist
+with the plan applied. `rtl` proved the ECO netlist equal to the patched
+RTL, with 128 of 31,596 compare points (the CRC XOR terms) on random cycles
+as before. `gatesim` passed 24 of 24 runs, the new cases included, on both
+netlists. `frozen` passed all seven kept items against release 1.3's final
+database. The three surviving mutants are the clock-gate ones of release
+1.3. ``make handoff`` wrote the views from this database and its check
+passed (13 items).
 
 7. Checksums
 ------------
@@ -153,8 +187,11 @@ with the spares that either ECO took in magenta.
 9. Found and fixed on the way
 -----------------------------
 
-The first sign-off failed `equiv` and `gatesim` on the patched synthesis
-netlist alone (4 of 9,032 next states, 12 of 24 gate runs). Its moved pins
+The first sign-off (commit 0d21835, release 1.3's bench) failed `equiv` and
+`gatesim` on the patched synthesis netlist alone (4 of 9,032 next states,
+12 of 24 gate runs, every run on the ECO netlist passing); the second, with
+the fix below, gave SIGNOFF FAIL on `record` alone, since the configuration
+had no row yet. Its moved pins
 and the spare flops' D took the plan's live names as new, undriven nets,
 because ``scripts/eco_netlist.py`` had only moved pins onto new nets
 before. The script now maps each name to its net, and release 1.3's patched
