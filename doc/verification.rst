@@ -550,3 +550,52 @@ synthesis netlist with the ECO's plan applied, Vienne-ERE specification,
 section 14.5.5), from three random starts and from all ones; in release
 run `signoff_tenth` all 24 of its items passed, and `equiv` proved the two
 netlists equal with no point undecided.
+
+
+12. Patched bench of release 1.4
+================================
+
+Release 1.4 repairs three defects of release 1.3 as a metal-only change
+(Vienne-ERE specification, section 14.6). Its bench changes are part of
+`eco/release_1_4.patch`, applied after release 1.3's patch to a copy under
+`build/release_1_4`, and were written from the interface document. The
+reference model keeps the cell position through a BIST start, counts a beat
+on a stale credit as a beat of its cell, and drops the rest of a cell that a
+start or a stale beat interrupts. The new cases run inside existing runs, so
+the bench keeps its twelve runs.
+
+=====================  ======================================================
+Run                    Case
+=====================  ======================================================
+`bist`                 The fabric's credits end on beat 1 of a cell
+                       (`CREDIT_LIMIT` 8), BIST runs, and the fabric sends
+                       the rest of that cell and new cells. Every packet
+                       begun after the cell is delivered, no record is
+                       posted for a packet never sent, and `FRAMING_ERRORS`
+                       stays as it was.
+`error_seen`           The fabric holds three credits at a cell boundary when
+                       BIST starts and spends them after the run on beats 0
+                       to 2 of its next cell. The same checks.
+`credits_freeline`     A pointer pair is pushed on every lane in the cycle
+                       whose `STATUS` read still shows BIST running when done
+                       rises. No context takes a pointer of that push.
+`reset`                `cq_credit` is high in the cycle `rst_n` falls, with
+                       511 completion credits held. No assertion fails, and
+                       `CREDITS` reads 0 after reset.
+=====================  ======================================================
+
+Each case fails on release 1.3's RTL and passes on the repaired RTL (run
+record `release_1_4`, section 3). On the patched copy the sign-off command
+gave every run passing, 100% of 888 lines and 99.6% of 273 branches, and
+mutants 28 of 30 and 19 of 20 caught. No mutant of that draw fell in the new
+logic, so faults were planted in the repaired RTL by hand, one at a time:
+* A discard flag that only a BIST start sets, not a stale beat, passes every
+  run. In the stale-beat case the first accepted beat of the interrupted
+  cell is its last, and chunk 0 of that beat was idle padding or a header
+  that the parser rejects, so the counters and line writes agree with the
+  model by chance. This is a miss of the case: it must place a fragment's
+  header in chunk 12 of the cell whose first three beats are stale.
+* A discard flag set by every BIST start, also at a cell boundary, fails
+  `bist`, `credits_freeline` and `error_seen` (a line write missing).
+* A `cycles_select` that never sets fails `bist`, `credits_freeline`,
+  `error_seen` and `bist_fault` (`BIST_CYCLES` reads 0).

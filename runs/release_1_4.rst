@@ -202,7 +202,19 @@ build folder without the trial's stage began the trial's route beside the
 ECO's. The trial's route was killed when memory ran out, and the ECO's
 route went on to its end.
 
-10. Not checked
+10. Planted faults
+------------------
+
+No mutant of the sign-off's draw fell in the new logic, so three faults
+were planted in the repaired RTL by hand and the bench was run on each
+(``signoff run --only design,bench``). A discard flag set by every BIST
+start failed three runs, and a `cycles_select` that never sets failed four
+(`BIST_CYCLES` reads 0). A discard flag that a stale beat does not set
+passed all 15 items: the stale-beat case has no accepted header in chunk 12
+of the interrupted cell, so the case misses that fault (verification plan,
+section 12).
+
+11. Not checked
 ---------------
 
 The sign-off runs of the base, the trial and release 1.3, and the whole
