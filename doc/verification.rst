@@ -575,7 +575,9 @@ Run                    Case
                        stays as it was.
 `error_seen`           The fabric holds three credits at a cell boundary when
                        BIST starts and spends them after the run on beats 0
-                       to 2 of its next cell. The same checks.
+                       to 2 of its next cell, which has a header in chunk
+                       12. The same checks, and no line write from that
+                       cell.
 `credits_freeline`     A pointer pair is pushed on every lane in the cycle
                        whose `STATUS` read still shows BIST running when done
                        rises. No context takes a pointer of that push.
@@ -589,12 +591,11 @@ record `release_1_4`, section 3). On the patched copy the sign-off command
 gave every run passing, 100% of 888 lines and 99.6% of 273 branches, and
 mutants 28 of 30 and 19 of 20 caught. No mutant of that draw fell in the new
 logic, so faults were planted in the repaired RTL by hand, one at a time:
-* A discard flag that only a BIST start sets, not a stale beat, passes every
-  run. In the stale-beat case the first accepted beat of the interrupted
-  cell is its last, and chunk 0 of that beat was idle padding or a header
-  that the parser rejects, so the counters and line writes agree with the
-  model by chance. This is a miss of the case: it must place a fragment's
-  header in chunk 12 of the cell whose first three beats are stale.
+* A discard flag that only a BIST start sets, not a stale beat, fails
+  `error_seen` (an unexpected line write). The interrupted cell of that case
+  is built with a fragment's header in chunk 12, the first chunk of its
+  first accepted beat, since with random cells that chunk was idle padding
+  or a rejected header and the fault passed every run.
 * A discard flag set by every BIST start, also at a cell boundary, fails
   `bist`, `credits_freeline` and `error_seen` (a line write missing).
 * A `cycles_select` that never sets fails `bist`, `credits_freeline`,

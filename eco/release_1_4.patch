@@ -341,7 +341,7 @@ index d627e7a..02beb70 100644
        beats.push_back(beat);
        counted.push_back(beat);
 diff --git a/tb/vienne_ere_tb.sv b/tb/vienne_ere_tb.sv
-index 64edebb..ad738c9 100644
+index 64edebb..a05c2d1 100644
 --- a/tb/vienne_ere_tb.sv
 +++ b/tb/vienne_ere_tb.sv
 @@ -68,6 +68,10 @@ module vienne_ere_tb;
@@ -656,7 +656,7 @@ index 64edebb..ad738c9 100644
      // New pool for the sweep that follows
      ledger.restart(pool_size);
      manager_junk = 0;
-@@ -1263,6 +1368,226 @@ module vienne_ere_tb;
+@@ -1263,6 +1368,239 @@ module vienne_ere_tb;
        fail($sformatf("BIST took %0d cycles, outside 1,280 to 19,999", value));
    endtask
  
@@ -765,6 +765,8 @@ index 64edebb..ad738c9 100644
 +  // spends them on beats 0 to 2 of its next cell, which are discarded, and
 +  // beat 3 follows on a new credit.
 +  task automatic interrupt_cell_by_stale_beats();
++    fabric_cell  cell_buffer;
++    int          contexts [$];
 +    logic [31:0] framing;
 +    logic [31:0] discards;
 +    logic [31:0] value;
@@ -788,10 +790,20 @@ index 64edebb..ad738c9 100644
 +    register_read(REG_COUNTERS + 12'(4 * DISCARDS), discards);
 +    records_before = records_received;
 +    flagged_before = flagged_records;
-+    source.count_packets_after(source.cells_built + 1);
++    source.count_packets_after(source.cells_built);
 +    $display("stale beats in a cell: %0d stale credits at a cell boundary, DISCARDS %0d",
 +             stale_credits, discards);
 +    enable_engine();
++
++    // The interrupted cell has a header in chunk 12, the first chunk of its
++    // first accepted beat, which the engine must not take. Its contexts stay
++    // out of the traffic that follows.
++    cell_buffer = new();
++    fragment(cell_buffer, 62, 1, 1, 184);
++    fragment(cell_buffer, 63, 1, 1, 8);
++    send_cell(cell_buffer);
++    contexts = source.contexts;
++    source.contexts = contexts.find(c) with (c < 62);
 +    traffic(1200, 8000);
 +    drain("stale beats in a cell");
 +    register_read(REG_COUNTERS + 12'(4 * DISCARDS), value);
@@ -799,6 +811,7 @@ index 64edebb..ad738c9 100644
 +      fail($sformatf("stale beats in a cell: DISCARDS went from %0d to %0d, expected 3 more",
 +                     discards, value));
 +    check_after_interrupt("stale beats in a cell", framing, records_before, flagged_before);
++    source.contexts = contexts;
 +    set_credit_limit(8);
 +  endtask
 +
@@ -883,7 +896,7 @@ index 64edebb..ad738c9 100644
    // ===========================================================================
    // Runs
    // ===========================================================================
-@@ -1351,6 +1676,9 @@ module vienne_ere_tb;
+@@ -1351,6 +1689,9 @@ module vienne_ere_tb;
      fabric_send = 1;
      traffic(800, 8000);
      final_checks("after BIST");
@@ -893,7 +906,7 @@ index 64edebb..ad738c9 100644
    endtask
  
    // Every macro reads bit 0 as 0 under +memory_fault, so every fail bit is set.
-@@ -1627,6 +1955,7 @@ module vienne_ere_tb;
+@@ -1627,6 +1968,7 @@ module vienne_ere_tb;
      manager_gap = 1;
      traffic(400, 4000);
      final_checks("free-line credits");
@@ -901,7 +914,7 @@ index 64edebb..ad738c9 100644
    endtask
  
    task automatic run_credits_completion();
-@@ -1737,6 +2066,7 @@ module vienne_ere_tb;
+@@ -1737,6 +2079,7 @@ module vienne_ere_tb;
      enable_engine();
      traffic(400, 8000);
      final_checks("reset");
@@ -909,7 +922,7 @@ index 64edebb..ad738c9 100644
    endtask
  
    task automatic run_registers();
-@@ -2311,8 +2641,10 @@ module vienne_ere_tb;
+@@ -2311,8 +2654,10 @@ module vienne_ere_tb;
      register_expect(REG_ERROR_SEEN, 32'h5, '1, "ERROR_SEEN after BIST and the sweep");
      check_counters("after BIST");
      enable_engine();
@@ -920,7 +933,7 @@ index 64edebb..ad738c9 100644
  
      // Reset in mid-traffic with every flag set, and a read in the first cycle after it
      set_all_flags();
-@@ -2459,6 +2791,9 @@ module vienne_ere_tb;
+@@ -2459,6 +2804,9 @@ module vienne_ere_tb;
      uncredited_beats     = 0;
      uncredited_sent      = -1;
      bist_beats           = 0;
@@ -930,7 +943,7 @@ index 64edebb..ad738c9 100644
      credits_allowed      = 0;
      credit_limit         = 8;
      credit_peak          = 0;
-@@ -2470,6 +2805,7 @@ module vienne_ere_tb;
+@@ -2470,6 +2818,7 @@ module vienne_ere_tb;
      manager_gap          = 1;
      manager_hold         = 0;
      manager_junk         = 0;
@@ -938,7 +951,7 @@ index 64edebb..ad738c9 100644
      pool_size            = 4096;
      pool_drained         = 0;
      manager_peak         = 0;
-@@ -2477,6 +2813,7 @@ module vienne_ere_tb;
+@@ -2477,6 +2826,7 @@ module vienne_ere_tb;
      consumer_window      = 32;
      consumer_withhold    = 0;
      records_received     = 0;
@@ -946,7 +959,7 @@ index 64edebb..ad738c9 100644
      request_count        = 0;
      monitor_address      = REG_ID;
      monitor_period       = 0;
-@@ -2499,6 +2836,7 @@ module vienne_ere_tb;
+@@ -2499,6 +2849,7 @@ module vienne_ere_tb;
      for (int l = 0; l < 4; l++) begin
        manager_owed[l]      = 0;
        manager_last_push[l] = -1000;

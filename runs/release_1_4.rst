@@ -210,9 +210,14 @@ were planted in the repaired RTL by hand and the bench was run on each
 (``signoff run --only design,bench``). A discard flag set by every BIST
 start failed three runs, and a `cycles_select` that never sets failed four
 (`BIST_CYCLES` reads 0). A discard flag that a stale beat does not set
-passed all 15 items: the stale-beat case has no accepted header in chunk 12
-of the interrupted cell, so the case misses that fault (verification plan,
-section 12).
+passed all 15 items at first, because the random cell interrupted in the
+stale-beat case had no accepted header in chunk 12. The case now builds
+that cell with a header there, and the fault fails `error_seen`::
+
+   fail run/test=error_seen: BENCH FAIL cycle 4707: lane 0 unexpected line write to 0x0eef89, after: stale beats in a cell: 3 stale credits at a cell boundary, DISCARDS 8
+
+With that case release 1.3's RTL fails the same four runs as in section 3,
+and the repaired RTL passes every run.
 
 11. Not checked
 ---------------
