@@ -19,8 +19,8 @@ release 1.4's route, when a check target reached its stamp; its netlist and
 DEF also equal that record's. The sign-off runs of the base, the trial and
 release 1.3 were not repeated here. The
 release 1.4 stage (``make eco-release-1-4``, commit 0d21835) and its own
-scripts ran on release 1.3's final database, and its sign-off on commit
-2a31073, which adds the bench cases to the patch. ``make -j4 signoff`` as a
+scripts ran on release 1.3's final database, and its sign-off and release
+run on commit 7ccc741, whose patch holds the bench cases. ``make -j4 signoff`` as a
 whole was not run.
 
 2. Defects and repairs
@@ -117,11 +117,12 @@ final database the same script finds all 32 pin checks untimed and fails
 6. Sign-off
 -----------
 
-The sign-off of commit 2a31073, run with ``--record`` to give the new
-configuration its row in ``runs/signoff.csv``, and the release run of
-commit 15d373c gave::
+The sign-off of commit 2a31073 was run with ``--record`` to give the new
+configuration its row in ``runs/signoff.csv`` (SIGNOFF PASS, 29 passed,
+record not compared). The sign-off and the release run of commit 7ccc741,
+whose stale-beat case is stronger (section 10), then gave::
 
-   SIGNOFF PASS vienne_ere_release_1_4: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vienne_ere_release_1_4: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS vienne_ere_release_1_4: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Two earlier sign-off runs, before the bench cases were in the patch, are

@@ -519,7 +519,7 @@ so all of them are estimates until sign-off extraction.
      - 0 (DRC clean, LVS clean)
      - 8,266.3, no cell added, removed, moved or resized
    * - release_1_4
-     - 15d373c
+     - 7ccc741
      - release 1.4 repairs in metal on release 1.3's final database (10 spare gates, 2 spare flops, 4 spare delay cells for hold), base and release 1.3 rebuilt with signoff_tenth's netlists and DEFs; SIGNOFF PASS, ``--release`` PASS, own scripts and hand-off pass
      - +16.5
      - 0.0
