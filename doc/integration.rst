@@ -380,9 +380,10 @@ scan flop in a chain. A change takes a spare out of its tie-off in metal
 alone, and the flow's ECO trial stage (`make spare-eco`) shows the
 procedure on a copy of each base. Release 1.3 took 30 spares for the
 `ERROR_SEEN` register and 28 delay cells for hold (Vienne-ERE
-specification, section 14.5). The islands' places and contents follow,
-generated from the ECO's final database, with the spares that it took and
-what each island keeps for the next change.
+specification, section 14.5), and release 1.4 took 12 for its repairs and 4
+delay cells for hold (section 14.6), 74 spares in all. The islands' places
+and contents follow, generated from release 1.3's final database, with the
+spares that its ECO took and what each island kept for the next change.
 
 .. include:: generated/spare_islands.rst
 
@@ -391,8 +392,9 @@ what each island keeps for the next change.
 ==================
 
 `make handoff` writes the integration views into `build/handoff/` from the
-final database of the release. From release 1.3 that is the `ERROR_SEEN`
-ECO's database, which `make eco-error-seen` builds on the base's. `make pin-table` writes the
+final database of the release. From release 1.4 that is the release 1.4
+ECO's database, which `make eco-release-1-4` builds on release 1.3's, the
+`ERROR_SEEN` ECO's database on the base. `make pin-table` writes the
 pin table of section 2 from the same database, with `PIN_TABLE_RUN` naming
 the run in its opening sentence. The files are listed below.
 
@@ -427,39 +429,36 @@ must hold, or the target fails:
   except the ports of section 2 that carry no timing.
 * The fast model's clock to output is under 80% of the slow one's.
 
-Checked against the views of the `ERROR_SEEN` ECO's database (run
-`error_seen_eco`), every item passes. The netlist, the abstract and both
+Checked against the views of the release 1.4 database (run record
+`release_1_4`), every item passes. The netlist, the abstract and both
 models carry 1,636 signal pins, every pin shape lies on its edge and
 layers, and `VDD` has 18 straps and `VSS` 19 on M9. The fast model's largest
-clock to output is 332.0 ps against 548.9 ps in the slow one, and its late
-insertion delay 224.6 ps against 310.0 ps (rising edge).
+clock to output is 332.3 ps against 548.9 ps in the slow one, and its late
+insertion delay 224.7 ps against 310.2 ps (rising edge).
 
 
 11. Status of the views
 =======================
 
-The views of release 1.3 are written from the `ERROR_SEEN` ECO's database,
-the 1.2 base with the register added in metal. The base is signed off on
-run `signoff_eighth` (release 1.2), and runs `signoff_ninth` and
-`signoff_tenth` rebuilt it with every stage equal. Release 1.3 is signed
-off by run `signoff_tenth`: the ECO's sign-off gives SIGNOFF PASS and
-`--release` PASS, with `equiv` proving the ECO netlist equal to the base's
-synthesis netlist with the ECO's plan applied and `rtl` proving it equal to
-the patched RTL. The floorplan and scan check, the reset simulation of the
-patched RTL, the scan shift simulation, the spare check with the list of
-taken spares, the BIST test on the ECO netlist and the hand-off check
-pass. The main results of the ECO's database are listed below from run
-`error_seen_eco`; run `signoff_tenth` gave the same setup, hold, power and
-wire length to the last recorded digit and the same routed length on every
-new net.
+The views of release 1.4 are written from its ECO's database, release 1.3
+with three repairs and a timed `BIST_CYCLES` gate in metal. Release 1.3 is
+signed off by run `signoff_tenth`, and its base and ECO were rebuilt for
+release 1.4 with the netlists and DEFs of that run. Release 1.4's sign-off
+gives SIGNOFF PASS and `--release` PASS, with `equiv` proving the ECO
+netlist equal to release 1.3's patched synthesis netlist with the plan
+applied and `rtl` proving it equal to the patched RTL. The floorplan and
+scan check, the reset simulation of the patched RTL, the scan shift
+simulation, the spare check with the list of taken spares, the BIST test on
+the ECO netlist and the hand-off check pass. The main results of the
+database are listed below (run record `release_1_4`).
 
 ======================================  ===================  ==========================
-Item                                    Target               Run `error_seen_eco`
+Item                                    Target               Release 1.4
 ======================================  ===================  ==========================
 Setup at SS, `func` and `bist`          13 ps goal           +16.5 ps, +16.5 ps
-Hold, every mode, SS to FF              10 ps goal           +11.3 ps at FF
+Hold, every mode, SS to FF              10 ps goal           +11.5 ps at FF
 Clock slew at TT                        under 60 ps          52.7 ps, no pin over
-Electrical slew at SS                   320 ps               287.3 ps, no pin over
+Electrical slew at SS                   320 ps               287.4 ps, no pin over
 Port registers from the mean clock      45 ps                42.5 ps at SS
 Static drop per rail                    3%                   2.02%
 Detailed route                          no violation         0 violations, 0 opens
@@ -467,7 +466,7 @@ DRC and LVS                             pass                 pass
 Base layers                             frozen               0 cells added, removed, moved or resized
 ======================================  ===================  ==========================
 
-The hold margin is +11.3 ps at FF, against the 8 ps that a chip-level flat
+The hold margin is +11.5 ps at FF, against the 8 ps that a chip-level flat
 timing of the eight instances needs. Hold inside a block commonly reads a
 few ps worse when it is timed at the top.
 
