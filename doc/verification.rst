@@ -596,6 +596,10 @@ logic, so faults were planted in the repaired RTL by hand, one at a time:
   is built with a fragment's header in chunk 12, the first chunk of its
   first accepted beat, since with random cells that chunk was idle padding
   or a rejected header and the fault passed every run.
+* A parser that a BIST start does not set to discard passed `bist` on about
+  five of ten seeds in a separate probe, because the BIST-start case takes
+  its interrupted cell from the random traffic. That case is weaker than
+  the stale-beat one and is listed as a miss.
 * A discard flag set by every BIST start, also at a cell boundary, fails
   `bist`, `credits_freeline` and `error_seen` (a line write missing).
 * A `cycles_select` that never sets fails `bist`, `credits_freeline`,
