@@ -124,9 +124,9 @@ The engine keeps the fabric's cell position through a BIST run, because it
 counts every beat on a credit, stale ones included, as a beat of the cell.
 The fabric therefore goes on with its cells in order after a run, from
 wherever its credits ended. The rest of a cell that the start or a stale beat
-interrupts is discarded, and its packets are flagged by the sequence check or
-posted truncated, like any packet that loses fragments. Every later cell is
-delivered.
+interrupts is discarded. Packets with fragments there are lost, and their later
+fragments, which find no open packet, are dropped and counted in `DROPS`.
+Every later cell is delivered.
 
 The sequence number is the fabric's only protection against lost cells. It
 shows the loss of one cell, or of the rest of one cell, because a cell holds
